@@ -82,7 +82,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan scan pdn global_place place picture
+.PHONY: synth floorplan scan pdn global_place place picture picture-final
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_1_floorplan.odb
@@ -114,6 +114,12 @@ picture: $(REPORT_DIR)/3_place.png
 
 $(REPORT_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/picture.py
 	$(KLAYOUT_PY) flow/picture.py $(BUILD_DIR)/3_place.def $@ > $(LOG_DIR)/picture.log 2>&1
+
+# Routed picture from the final DEF
+picture-final: $(REPORT_DIR)/6_final.png
+
+$(REPORT_DIR)/6_final.png: $(BUILD_DIR)/6_final.def flow/picture.py
+	$(KLAYOUT_PY) flow/picture.py $(BUILD_DIR)/6_final.def $@ > $(LOG_DIR)/picture_final.log 2>&1
 
 # ------------------------------------------------------------------
 # Checks
@@ -192,6 +198,7 @@ ci: test flow-ci signoff-early
 include tests/verification.mk
 -include flow/backend.mk
 include scripts/supply_em.mk
+include scripts/route_layers.mk
 
 .PHONY: FORCE
 FORCE:

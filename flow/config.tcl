@@ -267,11 +267,13 @@ set place_pad_sites     1
 
 # Formatter seed blocks, in um from the core's lower-left corner: the
 # east strip's y span for formatter 0, beside the middle of the out0
-# pads, and the south strip's x span for formatter 1, beside the out1
-# pads. Each stands clear of the macro halo by the gap.
+# pads. Formatter 1 is left to the placer, since a block in the south
+# strip, beside the out1 pads or centred under the gap, overflowed
+# global routing in the gap and over the channel-1 state banks. Each
+# block stands clear of the macro halo by the gap.
 set formatter_strip_gap     5.0
 set formatter_east_span     {330.0 700.0}
-set formatter_south_span    {440.0 850.0}
+set formatter_south_span    {}
 
 # Setup repair aims a little past zero, so that legalisation and the
 # wires of global routing find some slack left

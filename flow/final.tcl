@@ -17,15 +17,17 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------
 
 # The TopMetal1 trunk and spine become the net's routed wire, at their
-# drawn width, now that no other net is routed
+# drawn width, now that no other net is routed. Detailed routing marks
+# the clock pad nets special too, so the trunk is the one special clock
+# net that carries special wiring.
 set spine_nets {}
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+    if {[$net isSpecial] && [$net getSigType] eq "CLOCK" && [llength [$net getSWires]] > 0} {
         lappend spine_nets $net
     }
 }
 if {[llength $spine_nets] != 1} {
-    error "clock spine: [llength $spine_nets] special clock nets, expected one"
+    error "clock spine: [llength $spine_nets] special clock nets with special wiring, expected one"
 }
 set spine_rule [spine_rule clock_spine]
 puts "clock spine: [draw_spine_wire [lindex $spine_nets 0] $spine_rule] loads on [[lindex $spine_nets 0] getName]"

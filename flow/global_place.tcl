@@ -79,12 +79,19 @@ set strip_gap  [expr {$macro_halo + $formatter_strip_gap}]
 set east_x     [expr {double($macro_east) / $dbu + $strip_gap}]
 set east_width [expr {double([$core xMax]) / $dbu - $east_x}]
 set south_height [expr {double($macro_south) / $dbu - $strip_gap - double([$core yMin]) / $dbu}]
-set seeded [concat \
-    [seed_block u_fmt0 $east_x [expr {double([$core yMin]) / $dbu + [lindex $formatter_east_span 0]}] \
-        $east_width [expr {[lindex $formatter_east_span 1] - [lindex $formatter_east_span 0]}]] \
-    [seed_block u_fmt1 [expr {double([$core xMin]) / $dbu + [lindex $formatter_south_span 0]}] \
+# An empty span leaves that formatter to the placer
+set seeded {}
+if {[llength $formatter_east_span] == 2} {
+    lappend seeded {*}[seed_block u_fmt0 $east_x \
+        [expr {double([$core yMin]) / $dbu + [lindex $formatter_east_span 0]}] \
+        $east_width [expr {[lindex $formatter_east_span 1] - [lindex $formatter_east_span 0]}]]
+}
+if {[llength $formatter_south_span] == 2} {
+    lappend seeded {*}[seed_block u_fmt1 \
+        [expr {double([$core xMin]) / $dbu + [lindex $formatter_south_span 0]}] \
         [expr {double([$core yMin]) / $dbu}] \
-        [expr {[lindex $formatter_south_span 1] - [lindex $formatter_south_span 0]}] $south_height]]
+        [expr {[lindex $formatter_south_span 1] - [lindex $formatter_south_span 0]}] $south_height]
+}
 
 # ------------------------------------------------------------------
 # Global placement

@@ -33,7 +33,8 @@ top = view.cellview(0).cell
 for cell in layout.each_cell():
     cell.ghost_cell = False
 
-# Instance outlines from the LEF sizes, since the abstracts draw none
+# Instance outlines from the LEF sizes, since the abstracts draw none.
+# Filler cells are left out, so that the routed picture shows the logic.
 sizes = {}
 for lef in lefs:
     name = None
@@ -53,7 +54,7 @@ layers = {kind: layout.layer(db.LayerInfo(200 + number, 0, kind))
 for master, x, y, orient in re.findall(
         r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
         components):
-    if master not in sizes:
+    if master not in sizes or master.startswith("sg13g2_fill"):
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):

@@ -74,6 +74,19 @@ PATTERNS = {
     "TopMetal2": [(5.0,  10.0,    3.05,    3.05)],
 }
 
+# Activ and GatPoly are filled by one worker, so that no pass lays
+# GatPoly fill across the Activ fill. A GatPoly fill shape ending on an
+# Activ fill shape has no end cap there and breaks GFil.j.
+FRONT_END_SPACE = {"Activ": 1.0, "GatPoly": 0.85}
+FRONT_END_CLEARANCE = 0.25
+
+# The first front-end pass tiles an Activ square with an L-shaped
+# GatPoly bar in the channels above it and to its right. Each bar stops
+# one GatPoly space short of the next, and the cell gives 58% Activ and
+# 25% GatPoly.
+FRONT_END_ACTIV = 4.8
+FRONT_END_BAR = 1.0
+
 # On these layers a cell's outline keeps fill out, in place of its
 # shapes. SRAMs are black boxes up to Metal4, as high as their abstract
 # goes. Pad and standard cells take metal fill between their own wires.
@@ -125,40 +138,89 @@ def load(path, top_name, margin):
                   outlined_cells=outlined_cells, outlines=outlines)
 
 
-def fill_layer(task):
-    name, layer, distance, folder = task
+def single_pass(name, width, height, space_x, space_y, dbu):
+    half_x = units(space_x / 2, dbu)
+    half_y = units(space_y / 2, dbu)
+    box = db.Box(0, 0, units(width, dbu), units(height, dbu))
+    return {name: db.Region(box)}, box.enlarged(half_x, half_y), {name: (2 * half_x, 2 * half_y)}
+
+
+def front_end_pass(dbu):
+    size = units(FRONT_END_ACTIV, dbu)
+    width = units(FRONT_END_BAR, dbu)
+    clearance = units(FRONT_END_CLEARANCE, dbu)
+    start = units(FRONT_END_SPACE["GatPoly"], dbu) - clearance
+    inner = size + clearance
+    outer = inner + width
+    bar = db.Region([db.Box(inner, start, outer, outer), db.Box(start, inner, outer, outer)]).merged()
+    shapes = {"Activ": db.Region(db.Box(0, 0, size, size)), "GatPoly": bar}
+    spacing = {name: (units(space, dbu), units(space, dbu)) for name, space in FRONT_END_SPACE.items()}
+    return shapes, db.Box(0, 0, outer + clearance, outer + clearance), spacing
+
+
+def fill_group(task):
+    names, folder = task
     layout = SOURCE["layout"]
     top = SOURCE["top"]
     dbu = layout.dbu
     start = time.time()
+    layers = {name: (layer, distance) for name, layer, distance in LAYERS if name in names}
 
-    def drawn(source_layer, source_type, window):
-        index = layout.find_layer(source_layer, source_type)
-        if index is None:
-            return db.Region()
-        shapes = layout.begin_shapes_touching(top, index, window)
-        shapes.unselect_cells(list(SOURCE["outlined_cells"][name]))
-        return db.Region(shapes)
+    # Drawn shapes are copied out once a tile. A region left on the
+    # layout walks all of it again for each test or sizing.
+    outlined = {name: frozenset(SOURCE["outlined_cells"][name]) for name in names}
+
+    def drawn(name, source_layer, source_type, window, copies):
+        key = (source_layer, source_type, outlined[name])
+        if key not in copies:
+            region = db.Region()
+            index = layout.find_layer(source_layer, source_type)
+            if index is not None:
+                shapes = layout.begin_shapes_touching(top, index, window)
+                shapes.unselect_cells(list(outlined[name]))
+                region.insert(shapes)
+            copies[key] = region
+        return copies[key]
+
+    # Passes
+    patterns = []
+    if set(names) == FRONT_END:
+        patterns.append(("_".join(names), front_end_pass(dbu)))
+    for name in names:
+        for pattern in PATTERNS[name]:
+            patterns.append((name, single_pass(name, *pattern, dbu)))
 
     # Fill cells
+    # A fill cell's box leaves a margin around each layer's shapes, so
+    # the keep-outs grow by the rest of the distance only. Where that
+    # margin is under half the layer's space, the pass stays the
+    # difference inside the tile, as the next tile's fill comes within
+    # half a space of the edge.
     target = db.Layout()
     target.dbu = dbu
     target_top = target.create_cell(top.name)
-    fill_layer_index = target.layer(layer, DATATYPE_FILL)
+    fill_index = {name: target.layer(layer, DATATYPE_FILL) for name, (layer, _) in layers.items()}
     passes = []
-    for number, (width, height, space_x, space_y) in enumerate(PATTERNS[name]):
-        cell = target.create_cell(f"FILL_{name}_{number}")
-        cell.shapes(fill_layer_index).insert(db.Box(0, 0, units(width, dbu), units(height, dbu)))
-        half_x = units(space_x / 2, dbu)
-        half_y = units(space_y / 2, dbu)
-        kernel = db.Box(-half_x, -half_y, units(width, dbu) + half_x, units(height, dbu) + half_y)
-        passes.append((cell.cell_index(), kernel, half_x, half_y))
+    counters = {}
+    for label, (shapes, kernel, spacing) in patterns:
+        number = counters.get(label, 0)
+        counters[label] = number + 1
+        cell = target.create_cell(f"FILL_{label}_{number}")
+        margins = {}
+        for name, region in shapes.items():
+            cell.shapes(fill_index[name]).insert(region)
+            extent = region.bbox()
+            margins[name] = (min(extent.left - kernel.left, kernel.right - extent.right),
+                             min(extent.bottom - kernel.bottom, kernel.top - extent.top))
+        inset_x = max(max(spacing[name][0] // 2 - margin_x, 0) for name, (margin_x, _) in margins.items())
+        inset_y = max(max(spacing[name][1] // 2 - margin_y, 0) for name, (_, margin_y) in margins.items())
+        passes.append((cell.cell_index(), kernel, margins, spacing, inset_x, inset_y))
 
     # Keep-out by tile
-    # A fill cell's box carries half the fill space on each side, so
-    # the keep-out grows by the rest of the distance only.
     die = top.bbox()
-    reach = units(max([distance, OUTLINE_DISTANCE] + [extra for _, _, extra in EXTRA_KEEPOUT[name]]) + 5.0, dbu)
+    reach = units(max([OUTLINE_DISTANCE] + [distance for _, distance in layers.values()]
+                      + [extra for name in names for _, _, extra in EXTRA_KEEPOUT[name]]) + 5.0, dbu)
+    clearance = units(FRONT_END_CLEARANCE, dbu)
     tile_size = units(TILE, dbu)
     for left in range(die.left, die.right, tile_size):
         for bottom in range(die.bottom, die.top, tile_size):
@@ -167,30 +229,52 @@ def fill_layer(task):
             area = SOURCE["fill_area"] & db.Region(tile)
             if area.is_empty():
                 continue
-            keepouts = [(drawn(layer, 0, window), units(distance, dbu)),
-                        (SOURCE["outlines"][name] & db.Region(window), units(max(distance, OUTLINE_DISTANCE), dbu))]
-            for extra_layer, extra_type, extra_distance in EXTRA_KEEPOUT[name]:
-                keepouts.append((drawn(extra_layer, extra_type, window), units(extra_distance, dbu)))
+            copies = {}
+            keepouts = {}
+            for name, (layer, distance) in layers.items():
+                keepouts[name] = [(drawn(name, layer, 0, window, copies), units(distance, dbu)),
+                                  (SOURCE["outlines"][name] & db.Region(window),
+                                   units(max(distance, OUTLINE_DISTANCE), dbu))]
+                for extra_layer, extra_type, extra_distance in EXTRA_KEEPOUT[name]:
+                    keepouts[name].append((drawn(name, extra_layer, extra_type, window, copies),
+                                           units(extra_distance, dbu)))
 
             clear = {}
-            used = db.Region()
-            for cell_index, kernel, half_x, half_y in passes:
-                if (half_x, half_y) not in clear:
-                    region = area.dup()
-                    for shapes, grow in keepouts:
-                        if not shapes.is_empty():
-                            region -= shapes.sized(max(grow - half_x, 0), max(grow - half_y, 0), 2)
-                    clear[(half_x, half_y)] = region
-                region = clear[(half_x, half_y)]
-                if not used.is_empty():
-                    region -= used.sized(half_x, half_y, 2)
+            used = {name: db.Region() for name in names}
+            for cell_index, kernel, margins, spacing, inset_x, inset_y in passes:
+
+                # Clear of the drawn layout
+                region = None
+                for name, (margin_x, margin_y) in margins.items():
+                    if (name, margin_x, margin_y) not in clear:
+                        free = area.dup()
+                        for shapes, grow in keepouts[name]:
+                            if not shapes.is_empty():
+                                free -= shapes.sized(max(grow - margin_x, 0), max(grow - margin_y, 0), 2)
+                        clear[(name, margin_x, margin_y)] = free
+                    free = clear[(name, margin_x, margin_y)]
+                    region = free.dup() if region is None else region & free
+                if inset_x or inset_y:
+                    region &= db.Region(tile.enlarged(-inset_x, -inset_y))
+
+                # Clear of the fill so far
+                for name, (margin_x, margin_y) in margins.items():
+                    for other, shapes in used.items():
+                        if shapes.is_empty():
+                            continue
+                        distance_x, distance_y = spacing[name] if other == name else (clearance, clearance)
+                        region -= shapes.sized(max(distance_x - margin_x, 0), max(distance_y - margin_y, 0), 2)
                 if region.is_empty():
                     continue
+
+                # Fill and mark the area taken
                 remaining = db.Region()
                 target_top.fill_region_multi(region, cell_index, kernel,
                                              db.Vector(kernel.width(), 0), db.Vector(0, kernel.height()),
                                              db.Vector(0, 0), remaining, db.Box())
-                used += (region - remaining).sized(-half_x, -half_y, 2)
+                filled = region - remaining
+                for name, (margin_x, margin_y) in margins.items():
+                    used[name] += filled.sized(-margin_x, -margin_y, 2)
 
     # Snap to the 5 nm grid
     grid = units(GRID, dbu)
@@ -201,16 +285,23 @@ def fill_layer(task):
             instance.transform(db.Trans(snapped - offset))
 
     # Count
-    count = 0
-    area = 0.0
-    for cell_index, kernel, half_x, half_y in passes:
-        cell = target.cell(cell_index)
-        shapes = sum(parent.child_inst().size() for parent in cell.each_parent_inst())
-        count += shapes
-        area += shapes * cell.bbox().area() * dbu * dbu
-    path = os.path.join(folder, f"{name}.gds")
+    rows = []
+    seconds = time.time() - start
+    for name in names:
+        count = 0
+        area = 0.0
+        for cell_index, kernel, margins, spacing, inset_x, inset_y in passes:
+            if name not in margins:
+                continue
+            cell = target.cell(cell_index)
+            shapes = cell.shapes(fill_index[name])
+            instances = sum(parent.child_inst().size() for parent in cell.each_parent_inst())
+            count += instances * shapes.size()
+            area += instances * db.Region(shapes).area() * dbu * dbu
+        rows.append((name, count, area, seconds))
+    path = os.path.join(folder, f"{names[0]}.gds")
     target.write(path)
-    return name, count, area, time.time() - start, path
+    return rows, path
 
 
 # ------------------------------------------------------------------
@@ -230,18 +321,20 @@ def main(argv):
     chip_area = top.bbox().area() * layout.dbu * layout.dbu
 
     # Layers in parallel, the slowest first
-    order = ["Metal2", "Metal1", "Metal3", "GatPoly", "Activ", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    order = ["Metal2", "Metal1", "Metal3", "Activ", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    groups = [[name for name, _, _ in LAYERS if name in FRONT_END]]
+    groups += [[name] for name, _, _ in LAYERS if name not in FRONT_END]
     with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(target))) as folder:
-        tasks = sorted(((name, layer, distance, folder) for name, layer, distance in LAYERS),
-                       key=lambda task: order.index(task[0]))
+        tasks = sorted(((names, folder) for names in groups), key=lambda task: order.index(task[0][0]))
         context = multiprocessing.get_context("fork")
         with context.Pool(THREADS, initializer=load, initargs=(source, top_name, margin)) as pool:
-            results = pool.map(fill_layer, tasks, chunksize=1)
+            results = pool.map(fill_group, tasks, chunksize=1)
 
-        for name, count, area, seconds, path in results:
+        for rows, path in results:
             layout.read(path)
-            print(f"fill {name:10s} {count:9d} shapes {100 * area / chip_area:6.2f}% of the die {seconds:6.0f} s",
-                  flush=True)
+            for name, count, area, seconds in rows:
+                print(f"fill {name:10s} {count:9d} shapes {100 * area / chip_area:6.2f}% of the die {seconds:6.0f} s",
+                      flush=True)
 
     layout.write(target)
 
