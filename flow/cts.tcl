@@ -279,13 +279,18 @@ puts "subtree balance: $padding buffers in all"
 # Port register balance
 # ------------------------------------------------------------------
 
-# Sign-off holds the registers on each clock's port paths within 300 ps
-# of their mean. These are the capture registers of the data inputs,
-# the launch registers of the outputs and the forwarded-clock dividers,
-# whose falling-edge latency counts from the half period. Each early
-# register, or the clock gate in front of it, gets buffers until it is
-# within one step of the latest of its clock.
-set port_step    0.12
+# Sign-off holds the registers on each clock's port paths within 500 ps
+# of the mean arrival at all registers of that clock. These are the
+# capture registers of the data inputs, the launch registers of the
+# outputs and the forwarded-clock dividers, whose falling-edge latency
+# counts from the half period. A port register of a pad-rooted clock
+# that comes later than the window, behind a clock gate or inverter,
+# has that cell fed from the pad's net instead. Each port register, or
+# the clock gate in front of it, that is early then gets buffers until
+# it is within the window of the mean. Balanced to the latest port
+# register instead, the ADC capture registers were pushed 0.8 ns past
+# the mean and broke input hold.
+set port_window  0.20
 set port_rounds  12
 set data_inputs  [get_ports {adc0_d[*] adc1_d[*] spi_mosi spi_cs_n}]
 set divider_ports {out0_clk out1_clk pulse_clk}
@@ -347,6 +352,103 @@ proc port_registers {data_inputs divider_ports} {
     return $registers
 }
 
+proc clock_mean {clock} {
+    set half  [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set total 0.0
+    set count 0
+    foreach edge {rise fall} {
+        foreach pin [all_registers -${edge}_clock [get_clocks $clock] -clock_pins] {
+            if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            set total [expr {$total + $arrival - ($edge eq "fall" ? $half : 0.0)}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "port balance: no register of $clock"
+    }
+    return [expr {$total / $count}]
+}
+
+proc member_latency {member half} {
+    lassign $member entry_pin pin inverted
+    return [expr {[get_property $pin arrival_max_rise] - ($inverted ? $half : 0.0)}]
+}
+
+# The gate or inverter that a register's clock passes last, with its
+# clock input, found by walking back through buffers
+proc clock_entry_cell {pin} {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*gcp_* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            return [$inst findITerm A]
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return NULL
+        }
+        set iterm [$inst findITerm A]
+    }
+    return NULL
+}
+
+# Feeds a clock input from a buffer of its own at the clock pad, and
+# removes the tree buffers that drove only that input. Hung on the pad's
+# net directly, a divider 1,500 um away slowed the whole ADC tree by
+# 0.4 ns.
+proc pad_entry_net {clock pad} {
+    set block [ord::get_db_block]
+    set name  clk_port_entry_$clock
+    set net   [$block findNet ${name}_net]
+    if {$net ne "NULL"} {
+        return $net
+    }
+    set core   [$block getCoreArea]
+    set box    [$pad getBBox]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set buffer [odb::dbInst_create $block $master $name]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$pad findITerm p2c] getNet]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    return $net
+}
+
+proc move_to_entry {iterm entry_net} {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $entry_net
+    while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set driver [$old getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        set next [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old
+        set old $next
+    }
+}
+
+set pad_clocks [dict create clk_adc adc_clk clk_spi spi_sclk]
 set registers [port_registers $data_inputs $divider_ports]
 set port_groups [dict create]
 dict for {name entry} $registers {
@@ -355,32 +457,64 @@ dict for {name entry} $registers {
     set entry_pin [clock_entry $pin]
     dict lappend port_groups $clock [list $entry_pin $pin $inverted]
 }
+
+# Early entries for late port registers
+estimate_parasitics -placement
+dict for {clock members} $port_groups {
+    if {![dict exists $pad_clocks $clock]} {
+        continue
+    }
+    set half  [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set mean  [clock_mean $clock]
+    set pad   [$block findInst u_pad_[dict get $pad_clocks $clock]]
+    set moved {}
+    set fixed 0
+    foreach member $members {
+        if {[member_latency $member $half] <= $mean + $port_window} {
+            continue
+        }
+        set entry [clock_entry_cell [lindex $member 1]]
+        if {$entry eq "NULL"} {
+            incr fixed
+            continue
+        }
+        set key [[$entry getInst] getName]
+        if {[lsearch -exact $moved $key] < 0} {
+            move_to_entry $entry [pad_entry_net $clock $pad]
+            lappend moved $key
+        }
+    }
+    puts [format "port balance: %s mean %.3f ns, %d entries fed from the pad (%s), %d late registers with no gate or inverter in front" \
+        $clock $mean [llength $moved] [join $moved " "] $fixed]
+}
+
+# Early port registers
 dict for {clock members} $port_groups {
     set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
     for {set round 0} {$round < $port_rounds} {incr round} {
         estimate_parasitics -placement
+        set mean [clock_mean $clock]
         set latest [dict create]
         foreach member $members {
-            lassign $member entry_pin pin inverted
-            set latency [expr {[get_property $pin arrival_max_rise] - ($inverted ? $half : 0.0)}]
-            set key [get_full_name $entry_pin]
+            set latency [member_latency $member $half]
+            set key [get_full_name [lindex $member 0]]
             if {![dict exists $latest $key] || [dict get $latest $key] < $latency} {
                 dict set latest $key $latency
             }
         }
-        set target [tcl::mathfunc::max {*}[dict values $latest]]
         set inserted 0
         foreach member $members {
             set key [get_full_name [lindex $member 0]]
-            if {[dict exists $latest $key] && $target - [dict get $latest $key] > $port_step} {
+            if {[dict exists $latest $key] && $mean - [dict get $latest $key] > $port_window} {
                 insert_buffer -load_pins [lindex $member 0] -buffer_cell $balance_cell \
                     -buffer_name clk_port_balance -net_name clk_port_balance_net
                 dict unset latest $key
                 incr inserted
             }
         }
-        puts [format "port balance: %s round %d, %d registers, latest %.3f ns, %d buffers" \
-            $clock $round [llength $members] $target $inserted]
+        set values [dict values $latest]
+        puts [format "port balance: %s round %d, %d registers, mean %.3f ns, port registers %.3f to %.3f ns, %d buffers" \
+            $clock $round [llength $members] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $inserted]
         if {$inserted == 0} {
             break
         }
