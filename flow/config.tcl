@@ -236,6 +236,7 @@ set rail_width        0.44
 set tm1_width         2.2
 set tm1_pitch         75.6
 set tm1_offset        13.6
+set tm1_edge_offset   4.0
 set tm2_width         6.0
 set tm2_pitch         75.6
 set tm2_offset        13.6

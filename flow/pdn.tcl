@@ -81,6 +81,18 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width  -pitch $tm1_p
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_width  -pitch $tm2_pitch \
     -offset $tm2_offset -extend_to_core_ring
 
+# The straps of the two nets interleave, so each net's last strap stands
+# half a pitch from one core edge, VDD's from the west and VSS's from
+# the east. There the follow-pins drew 40 um of dense ADC logic from the
+# ring and broke the EM limit. One more strap of that net stands just
+# inside each such edge.
+set core_width [expr {double([$core_box dx]) / $dbu}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
+    -offset $tm1_edge_offset -number_of_straps 1 -nets VDD -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
+    -offset [expr {$core_width - $tm1_edge_offset - $tm1_width}] -number_of_straps 1 -nets VSS \
+    -extend_to_core_ring
+
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
