@@ -162,7 +162,7 @@ flow-ci:
 # Model, bench and sign-off
 # ------------------------------------------------------------------
 
-.PHONY: cases check-model signoff-function signoff-early signoff test
+.PHONY: cases check-model signoff-function signoff-early signoff-run signoff test
 
 SIGNOFF_CONFIG   := signoff/das_chip.toml
 SIGNOFF_JOBS     ?= 6
@@ -185,9 +185,17 @@ signoff-early: $(BUILD_DIR)/3_1_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_1_place_gp.odb \
 		-j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off on the routed layout
-signoff: final
+# Whole sign-off: the command on the routed and filled layout, then the
+# project's own checks, each of which runs even when another fails
+signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/das_chip
+
+OWN_CHECKS       := scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
+                    check-clock-insertion check-clock-insertion-selftest \
+                    route-layers route-layers-selftest supply-em supply-em-selftest
+
+signoff: signoff-run
+	$(MAKE) -k $(OWN_CHECKS)
 
 # Everything that runs without a layout
 test: check-model signoff-function reset-sim reset-sim-selftest

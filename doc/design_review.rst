@@ -24,7 +24,9 @@ passes on the present RTL (``CORDIC_ITERATIONS`` = 10), and the RTL assertions
 ran in every bench run without firing. The first bench run and its fix are
 recorded in R01 (Bench on the first integrated RTL), and the mutant and
 coverage runs in R02 (Mutants and coverage). No layout, timing, clock-tree or
-power run has been recorded yet, so every cover that needs one is open.
+power run had been recorded then. The layout, timing, clock-tree and power
+covers are now taken from the routed runs, R11 (routed layout and whole
+sign-off on the GDS) the latest of them.
 
 The runs have found no further design fault. The ``reset_pin`` failure of the
 first bench run was a race in the testbench, and the mutant survivors of R02
@@ -135,7 +137,7 @@ run that covers each.
        early tap for the dividers, give about 2.65 ns rising and 3.0 ns
        falling (specification, section 8).
      - Clock insertion and skew script, every sink on its active edge.
-     - Open, R06: insertion 3.546 ns and skew 1.319 ns from the pad
+     - Passed, R11: insertion 2.390 ns and skew 0.370 ns from the pad, extracted, slow with derates
    * - R10
      - The 32-bit NCO step needs two SPI writes, and the ADC domain copied the
        settings at a pulse start without acknowledge, so a pulse could run on
@@ -162,7 +164,7 @@ run that covers each.
        exactly 12.77 ns (specification, section 10.1).
      - Timing reports of the sign-off run, a bus path showing 12.77 ns. RTL
        assertion that the bus registers change only in their enabled cycle.
-     - Assertion passed, R01. Relationship 12.77 ns in the early run. Open, bus setup misses in R07
+     - Assertion passed, R01. Relationship 12.77 ns in the early run. Passed, R11: bus setup slack 3.22 ns at slow and hold 2.39 ns at fast, func
    * - R13
      - The SRAM read budget was given as 1.4 ns. Clock-to-output is 6.52 ns at
        a real clock slew and the scan-flop setup 0.33 ns, which leaves 1.1 ns.
@@ -170,7 +172,7 @@ run that covers each.
      - Restated, with every capture register within 50 um of its macro pins
        (specification, section 10.2).
      - Timing reports of the sign-off run, SRAM read paths.
-     - Passed at placement, R04: 0.96 to 1.15 ns of slack. Routed slack open in R07
+     - Passed, R11: worst SRAM read path 0.75 ns of setup slack at slow, routed and extracted
    * - R14
      - Write data and address need 0.9 to 1.2 ns of hold at the macro, with
        no repair budgeted.
@@ -179,7 +181,7 @@ run that covers each.
        (specification, section 10.3).
      - Timing reports of the sign-off run, hold at both corners after the
        clock tree.
-     - Open. In R07 the reported hold misses are on scan-data pins and no SRAM pin is among the worst paths, but the SRAM inputs were not listed separately
+     - Open, R11: 17 write-data pins of six banks miss hold at fast by up to 0.089 ns (state_write_word[2] into the channel-0 state banks the worst), and 3 of them at slow; addresses and controls meet hold
    * - S1
      - ``spi_cs_n`` may rise 18 ns after the last SCLK edge while the core uses
        the frame 17 to 25.5 ns after that edge. Chip select high resets the

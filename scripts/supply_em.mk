@@ -27,20 +27,28 @@ supply-em: $(SUPPLY_EM_SHAPES)
 		--report $(REPORT_DIR)/supply_em.rpt
 
 # The check must fail on the sign-off currents of one net with one of
-# them 1000 times larger
+# them 1000 times larger, with one segment over the limit more than the
+# same currents unchanged give
 SUPPLY_EM_BAD    := $(SELFTEST_DIR)/supply_em
 SUPPLY_EM_NET    := $(firstword $(SUPPLY_NETS))
+SUPPLY_EM_OVER    = sed -n 's/^supply em: FAIL, \([0-9]*\) segments\{0,1\} over the limit$$/\1/p; s/^supply em: PASS$$/0/p'
 
 supply-em-selftest: $(SUPPLY_EM_SHAPES)
 	@rm -rf $(SUPPLY_EM_BAD)
 	@mkdir -p $(SUPPLY_EM_BAD)/ir
 	awk -F, -v OFS=, 'NR == 2 { $$7 = $$7 * 1000 } { print }' $(SIGNOFF_RUN)/ir/$(SUPPLY_EM_NET).current.csv \
 		> $(SUPPLY_EM_BAD)/ir/$(SUPPLY_EM_NET).current.csv
-	@if $(SUPPLY_EM_CHECK) --nets $(SUPPLY_EM_NET) --ir-dir $(SUPPLY_EM_BAD)/ir \
+	-$(SUPPLY_EM_CHECK) --nets $(SUPPLY_EM_NET) --ir-dir $(SIGNOFF_RUN)/ir > $(SUPPLY_EM_BAD)/base.log 2>&1
+	@base=$$($(SUPPLY_EM_OVER) $(SUPPLY_EM_BAD)/base.log); \
+	if [ -z "$$base" ]; then \
+		echo "supply-em-selftest: FAIL, the unchanged currents gave no verdict"; \
+		tail -n 5 $(SUPPLY_EM_BAD)/base.log; exit 1; \
+	fi; \
+	if $(SUPPLY_EM_CHECK) --nets $(SUPPLY_EM_NET) --ir-dir $(SUPPLY_EM_BAD)/ir \
 		> $(SUPPLY_EM_BAD)/check.log 2>&1; then \
 		echo "supply-em-selftest: FAIL, the raised current passed"; exit 1; \
-	elif grep -qx "supply em: FAIL, 1 segment over the limit" $(SUPPLY_EM_BAD)/check.log; then \
-		echo "supply-em-selftest: PASS, the raised current was caught"; \
+	elif [ "$$($(SUPPLY_EM_OVER) $(SUPPLY_EM_BAD)/check.log)" = "$$((base + 1))" ]; then \
+		echo "supply-em-selftest: PASS, the raised current was caught ($$base segments over without it)"; \
 	else \
 		echo "supply-em-selftest: FAIL, the check failed for another reason"; \
 		tail -n 5 $(SUPPLY_EM_BAD)/check.log; exit 1; \

@@ -9,48 +9,70 @@ PLL in one shared engine, and streams the 16-bit phase of each bin on two source
 90-pad ring. The design is described in [doc/specification.rst](doc/specification.rst) and
 its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![Placed das_chip](runs/das_chip_place.png)
+![Routed das_chip](runs/das_chip_route.png)
 
-The picture shows the placed design of run R04: the SRAM columns (state banks left,
-accumulator banks right), the engine band between the two channels' macro rows, the ADC
-domain on the west strip, and the formatters on the east and south strips.
+The picture shows the routed design of run R11 without its filler cells: the SRAM columns
+(state banks left, accumulator banks right), the engine band between the two channels' macro
+rows, the ADC domain on the west strip, and both formatters in the east strip.
 
 ## Status
 
-The design is not signed off. It is specified, modelled, written, tested, placed with timing
-met, and taken once through clock tree, routing and GDS with seal ring and fill; a whole
-sign-off run on that layout (R07) passes most groups and leaves the items of
-[signoff/pending](signoff/pending) open. The RTL is not frozen yet. The figures below come
-from commit `25f96c4` (R07: the layout of R06 and the configuration of that commit) and the runs named in each row (records in [runs/](runs/README.rst)).
+The design is not signed off. It is specified, modelled, written and tested, the RTL is
+frozen, and the layout is routed and streamed with seal ring and fill. The whole sign-off run
+on that layout (R11) ends SIGNOFF FAIL on two items of bookkeeping, a pending DRC row that
+no longer failed and the first run record, which were settled after it; the GDS breaks no
+rule of the kit's deck. Every item it leaves open stands in [signoff/pending](signoff/pending)
+with its figure. The figures below come from commit
+`69fbc7f` (R11: its flow from synthesis to GDS, then the whole sign-off run) unless the row
+names an earlier run. Records of the runs are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, all eleven runs (RTL) | pass | pass | R05, R07 | closed |
-| bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | R05, R07 | closed |
-| Mutants, all / control | 85% / 70% | 86.7% / 85% | R05, R07 | closed |
-| Line / branch coverage | 90% / 90% | 98.7% / 98.0% | R05, R07 | closed |
-| Gate-level bench, synthesized and final netlists | pass | 22 of 22 | R07 | closed |
-| Equivalence, final netlist to synthesis and to RTL | pass | pass (6 of 31,965 points by random cycles) | R07 | closed |
-| Clock-domain crossings | listed and structured | pass | R07 | closed |
-| Four-state reset simulation | no unknown output | pass | R05 | closed |
-| Scan shift through every chain, routed netlist | shift | pass, 16 chains of 587-588 | R06 | closed |
-| Size (standard cells, synthesized) | nearest 32,000 | 35,612 at CORDIC_ITERATIONS = 10 | R04 | closed |
-| Placed setup WNS, slow, every clock | >= -5% of period | met (clk_core 0.00 ns) | R04 | closed |
-| Core utilization at placement | 53% | 53.3% | R04 | closed |
-| Global route overflow, router DRC, antennas | 0 | 0, 0, 0 | R06 | closed |
-| Routed setup / hold, all modes and corners | >= 0 | -2.37 ns / -0.46 ns | R07 | open |
-| Clock insertion / skew from the pad | 3.5 ns / 0.6 ns | 3.546 ns / 1.319 ns | R06 | open |
-| Static IR drop at workload power | 1.6% | 0.70% (VDD) | R07 | closed |
-| Supply EM at 1.25x peak | 0.42 DCCURRENTDENSITY | worst margin 19.2% (VDD Metal1 rail), R07's layout | R08 | closed for R07's layout, to be measured again |
-| LVS | pass | pass | R07 | closed |
-| DRC with density | pass | density passes; 20,475 GFil.j markers from the GatPoly fill | R08 | open |
-| Slew, capacitance, fanout; port skew | pass | misses listed in pending | R07 | open |
+| Bench, all eleven runs (RTL) | pass | pass | R11 | closed |
+| bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | R11 | closed |
+| Mutants, all / control | 85% / 70% | 86.7% / 85% | R11 | closed |
+| Line / branch coverage | 90% / 90% | 98.7% / 98.0% | R11 | closed |
+| Gate-level bench, synthesized and final netlists | pass | 22 of 22 | R11 | closed |
+| Equivalence, final netlist to synthesis and to RTL | pass | pass (6 of 31,965 points by random cycles) | R11 | closed |
+| Clock-domain crossings | listed and structured | pass | R11 | closed |
+| Four-state reset simulation | no unknown output | pass, self-test catches a missing reset | R11 | closed |
+| Scan shift through every chain, routed netlist | shift | pass, 16 chains of 587-588, self-test catches a cut chain | R11 | closed |
+| Size (standard cells, synthesized) | nearest 32,000 | 35,702 at CORDIC_ITERATIONS = 10 | R11 | closed |
+| Core utilization at placement | 53% | 53.4% (54.9% routed) | R11 | closed |
+| Global route overflow, router DRC, antennas | 0 | 0, 0, 0 | R11 | closed |
+| Routed setup / hold, all modes and corners | >= 0 | -0.79 ns / -1.82 ns | R11 | open |
+| Clock insertion / skew from the pad | 3.5 ns / 0.6 ns | 2.390 ns / 0.370 ns | R11 | closed |
+| Port-register skew | 0.5 ns | 1.05 ns on clk_adc | R11 | open |
+| Slew, capacitance, fanout | pass | 16 slew and 42 capacitance misses at slow | R11 | open |
+| Signal routing on Metal1 to Metal5, trunk on TopMetal1 | pass | pass by the project's check; the sign-off check counts the kit's bond pads | R11 | open (tool) |
+| Static IR drop at workload power | 1.6% | 0.72% (VDD, 7.77 mV) | R11 | closed |
+| Supply EM at 1.25x peak | 0.42 DCCURRENTDENSITY | 6 VDD follow-pin segments over, worst 0.461 mA/um (-9.8%) at the west core edge | R11 | open |
+| LVS | pass | pass, 24 of 24 | R11 | closed |
+| DRC with density | pass | no marker, density passes (1,065 Pad.fR markers inside the kit's pads not counted) | R11 | closed |
 
 The design is one flat level, so the project has no flat-timing script: the sign-off run
-times the whole chip flat. The supply electromigration check is `make supply-em SIGNOFF_RUN=<sign-off folder>` with its
-self-test `make supply-em-selftest`. The reworked flow of R09 (formatter seeds, per-gate and
-port-register clock balance, shift-mode hold, TopMetal1 spine) stops at global route with
-congestion, so the routed figures above still come from R06 and R07. The RTL is not frozen.
+times the whole chip flat. The project's own checks are the reset and scan simulations, the
+clock insertion script (`make check-clock-insertion`), the routing layer check
+(`make route-layers`) and the supply electromigration check (`make supply-em`), each with a
+self-test that must catch a bad input. `make signoff` builds the GDS, runs the sign-off command
+and then all of these.
+
+The flow at the head of main differs from R11's in two fixes. It balances each clock's port
+registers to the clock's mean (R12), and it adds a supply strap at each core edge (R13). On
+the layout they give, partial sign-off runs pass the clk_adc port skew and the supply EM check
+(VDD margin 3.5%), while the setup misses moved to -1.21 ns in capture and -0.59 ns in func.
+No GDS, DRC, LVS or whole sign-off has run on that layout, so the table above stands on R11.
+
+## RTL freeze
+
+The RTL is frozen at commit `a5254ca`: `rtl/` and `design.json` are unchanged since, the
+bench, gate-level, mutant and coverage figures above hold on it, and no routed run has called
+for a change to it. A later RTL change needs a reason from a report, a review or a failing
+test. The routed design of R11 holds 994,750 um2 of standard cells (the clock trees, repair
+buffers and antenna diodes included, filler cells and pads left out) and 1,801,229 um2 of
+SRAMs, 2,795,979 um2 in all. At 53% core utilization that takes a core of 5.275 mm2, about
+2,297 um square, and a die of about 3,007 um (core + 710 um), where the present floorplan
+has a 2,255.5 x 2,256.7 um core and a 2,966.3 um die at 54.9%.
 
 ## Use
 
