@@ -27,10 +27,14 @@ VDD at the west edge and VSS at the east edge (``tm1_edge_offset``).
 3 Run
 =====
 
-``make final NUM_THREADS=8`` with the flow of R12 and the edge straps, in a
-build folder of its own, then ``signoff run --only slack,clocks,electrical,ir``
-on that layout and ``make supply-em`` on the run's currents. No GDS, DRC, LVS
-or whole sign-off ran on this layout. The supply check gave::
+``make gds NUM_THREADS=8`` at commit bd77ae4, in a build folder of its own,
+then ``signoff run --only slack,clocks,electrical,ir`` and ``signoff run
+--only drc,lvs,routing,antenna`` on that layout, and ``make supply-em`` on the
+first run's currents. No whole sign-off ran on this layout. DRC found no
+marker of the kit's rules (1,065 Pad.fR markers inside the kit's pads not
+counted, 4,171 s), LVS passed 24 of 24, antennas passed, and routing failed
+only its top-layer item on the 72 pad nets, while the project's route-layers
+check passed. The supply check gave::
 
    VDD     Metal1         0.4051   0.420      3.5%  mA/um
    VSS     Metal1         0.3699   0.420     11.9%  mA/um
@@ -66,5 +70,6 @@ The edge straps settle the supply EM, but the placement they lead to moved
 the setup misses: the func path from the capture start register into channel
 1's phase accumulator and the capture-mode reset paths are worse than in R11.
 Both are left to the scripted ECO on the routed database that comes next,
-with the far-bank loads and the ADC scan-input hold. The figures of the README
-still come from R11.
+with the far-bank loads and the ADC scan-input hold. The bench, equivalence,
+gate-level and power checks did not run on this layout, and the figures of
+the README still come from R11.

@@ -59,9 +59,9 @@ and then all of these.
 
 The flow at the head of main differs from R11's in two fixes. It balances each clock's port
 registers to the clock's mean (R12), and it adds a supply strap at each core edge (R13). On
-the layout they give, partial sign-off runs pass the clk_adc port skew and the supply EM check
-(VDD margin 3.5%), while the setup misses moved to -1.21 ns in capture and -0.59 ns in func.
-No GDS, DRC, LVS or whole sign-off has run on that layout, so the table above stands on R11.
+the layout they give, partial sign-off runs pass the clk_adc port skew, DRC, LVS and the
+supply EM check (VDD margin 3.5%), while the setup misses moved to -1.21 ns in capture and
+-0.59 ns in func. No whole sign-off has run on that layout, so the table above stands on R11.
 
 ## RTL freeze
 
