@@ -6,13 +6,14 @@
 # Mode
 # ------------------------------------------------------------------
 
-# The flow optimises the functional mode. Left free, test_mode and
-# scan_en would time the reset bypass and the scan shift paths at the
-# functional periods, although shift runs at 40 ns and the bypass only
-# in test, and repair would spend area on paths that never run that
-# fast. Hold on the shift paths is a post-tree task against the
-# shift-mode constraints.
-set_case_analysis 0 [get_ports test_mode]
+# The flow optimises the functional and scan capture modes together.
+# test_mode is left free, so that both sides of the reset bypass are
+# timed: capture mode sends rst_n straight through the reset network
+# into the soft-reset and shadow-register logic, under the one-period
+# bound of the reset input, and those paths missed by 1.2 ns at
+# sign-off while the flow held test_mode at 0. scan_en stays at 0,
+# since shift runs at 40 ns, and the shift paths' hold is a post-tree
+# task against the shift-mode constraints.
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/das_chip_common.tcl
@@ -25,9 +26,16 @@ source constraints/das_chip_common.tcl
 # beside the one that holds only while SCE is high, so case analysis
 # alone leaves the scan inputs timed at functional rates. A chain that
 # starts on a falling-edge flop then gets half an ADC cycle from its
-# scan-in pad. SCD is read only in shift, so its checks are disabled
-# here and met against the shift-mode constraints.
-set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
+# scan-in pad. SCD is read only in shift, where its setup is met
+# against the shift-mode constraints, so its setup check is cut here.
+# Its hold check stays, as sign-off reads it in every mode: a scan-in
+# pad reaches its chain's first flop after the pad delay alone, while
+# that flop's clock arrives through the whole ADC tree. The scan flops
+# exist from the scan stage on, and the cut with them.
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
+if {[llength $scan_flops] > 0} {
+    set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "name == SCD"]
+}
 
 # ------------------------------------------------------------------
 # Forwarded clocks before the tree

@@ -17,10 +17,11 @@ set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 
 # Slew, load and fanout limits hold in every mode, but repair_design
 # leaves nets under case analysis alone, and scan_en reaches every scan
-# flop. The test inputs are released while it runs. A second pass mends
+# flop. The scan enable is released while it runs (test_mode carries
+# no case analysis in the flow). A second pass mends
 # the slews on the long nets that the first pass's fanout buffering
 # leaves behind.
-set test_inputs [get_ports {test_mode scan_en}]
+set test_inputs [get_ports scan_en]
 unset_case_analysis $test_inputs
 estimate_parasitics -placement
 set start [clock seconds]
