@@ -7,6 +7,7 @@ source $flow_dir/lib/common.tcl
 source $flow_dir/backend_procs.tcl
 
 source $flow_dir/lib/clock_spine.tcl
+source $flow_dir/lib/parasitics.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/5_2_route.odb
@@ -46,10 +47,7 @@ write_verilog $build_dir/6_final.v
 # Extraction and timing
 # ------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef  $build_dir/6_final.spef
+read_corner_parasitics $build_dir/6_final
 
 report_corner_slack  $reports_dir/6_final_timing.rpt
 report_group_slack   $reports_dir/6_final_groups.rpt

@@ -21,7 +21,7 @@ read_verilog $build_dir/1_synth.v
 link_design $design_name
 
 read_constraints
-source $platform_dir/setRC.tcl
+load_corner_rc $platform_dir/setRC.tcl
 check_constraints $reports_dir/2_floorplan_check_setup.rpt
 
 set block [ord::get_db_block]

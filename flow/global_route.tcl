@@ -22,8 +22,10 @@ set grt_iterations   100
 set diode_cell       sg13g2_antennanp
 set antenna_passes   5
 set antenna_margin   10
-set setup_margin     0.0
-set hold_margin      0.03
+# Detailed routing lost up to 0.35 ns of the slack that repair left on
+# the global route, so setup is repaired with a margin
+set setup_margin     0.10
+set hold_margin      0.05
 set repair_passes    10
 
 # Routed nets over the macro rows came out up to a third above their

@@ -48,8 +48,51 @@ proc load_stage {odb_file} {
     load_libraries
     read_db $odb_file
     read_constraints
-    source $platform_dir/setRC.tcl
+    load_corner_rc $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
+}
+
+# ------------------------------------------------------------------
+# Wire parasitics by corner
+# ------------------------------------------------------------------
+
+# The sign-off run extracts the routed layout once, with the kit's
+# rules, and scales the capacitance for each corner: its corner SPEF
+# files carry a C_UNIT of 1.12 pF at slow and 0.88 pF at fast. Every
+# stage of the flow scales its wire estimates and its own extraction
+# by the same factors, so that repair sees the sign-off's loads and
+# not the nominal ones, which read 0.1 to 0.3 ns optimistic at slow.
+set corner_cap_scale [dict create slow 1.12 fast 0.88 typ 1.0]
+
+# Reads the platform's layer and wire RC (RC_FILE) for every corner,
+# then again for each analysis corner with its capacitance scaled. A
+# line of the file that is not a set_layer_rc or set_wire_rc command,
+# or a comment, stops the flow.
+proc load_corner_rc {rc_file} {
+    global analysis_corners corner_cap_scale
+    source $rc_file
+    set source [open $rc_file]
+    set lines [split [read $source] "\n"]
+    close $source
+    foreach corner $analysis_corners {
+        set scale [dict get $corner_cap_scale $corner]
+        foreach line $lines {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            set command [lindex $line 0]
+            if {$command ni {set_layer_rc set_wire_rc}} {
+                error "corner rc: unexpected line '$line' in $rc_file"
+            }
+            set args [lrange $line 1 end]
+            set at [lsearch -exact $args -capacitance]
+            if {$at >= 0} {
+                lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] * $scale}]
+            }
+            $command {*}$args -corner $corner
+        }
+    }
 }
 
 # ------------------------------------------------------------------
