@@ -41,13 +41,16 @@ synth -top $design_name -flatten -run :fine
 chformal -remove
 delete t:\$print
 
-# Fine step of the synth script with the prefix adder map added
+# Fine step of the synth script with the prefix adder map added. The
+# generic ABC pass of the stock script is left out: its area rewriting
+# folded the prefix adders back into ripple chains (the 32-bit NCO
+# accumulator came out 37 gates deep, 4.65 ns at slow, and failed setup
+# after routing). Mapping alone keeps the prefix tree (17 gates deep,
+# 2.43 ns) at 3,300 more cells and 1% more cell area.
 opt -fast -full
 memory_map
 opt -full
 techmap -map +/techmap.v -map $adder_map
-opt -fast
-abc
 opt -fast
 
 renames -wire
