@@ -162,6 +162,104 @@ proc split_clock_fanout {limit cell} {
 puts "clock fanout: [split_clock_fanout $clock_fanout_limit $clock_split_cell] nets split"
 
 # ------------------------------------------------------------------
+# Clock-pin slew
+# ------------------------------------------------------------------
+
+# Sign-off holds the slew at every clock pin to 150 ps at the typical
+# corner. The tree builder ends some sparse trees in leaf nets that
+# span 900 to 1,300 um, and their far registers saw up to 265 ps at
+# typical on the routed layout. The tree is estimated here on Metal3,
+# nearer the layers that the router gives leaf nets than the Metal5 of
+# the tree builder. Every input pin of a clock
+# net (register, gate or tree buffer) whose slew at slow exceeds the
+# limit, and above its driver's own slew by more than clock_slew_wire,
+# so that the net's wire and not the driver's input makes it slow, is
+# grouped with the others of its net in a grid square, and
+# each group gets a buffer: at its centre when it is near the driver,
+# else halfway along, so that a long wire is cut a round at a time.
+# The root, ribs and divider nets of the trunk are left as built, and
+# so is a net whose driver the timer gives no slew: the tree builder's
+# first buffers behind a clock gate read 0 ns there, and a buffer in
+# front of their loads changed nothing in eight rounds.
+set clock_slew_limit  0.13
+set clock_slew_wire   0.02
+set clock_slew_cell   sg13g2_buf_8
+set clock_slew_grid   150
+set clock_slew_rounds 8
+
+proc repair_clock_slew {limit wire_slew cell grid skip} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set step  [expr {$grid * $dbu}]
+    set inserted {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || $driver eq "NULL" ||
+            [dict exists $skip [$net getName]]} {
+            continue
+        }
+        set groups [dict create]
+        set source [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set source_slew [get_property $source slew_max]
+        if {$source_slew == 0.0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [get_property $pin slew_max]
+            if {$slew <= $limit || $slew < $source_slew + $wire_slew} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set key "[expr {[$box xMin] / $step}],[expr {[$box yMin] / $step}]"
+            dict lappend groups $key [list [get_full_name $pin] [$box xMin] [$box yMin] $iterm $slew $source_slew]
+        }
+        set origin [[$driver getInst] getBBox]
+        dict for {key members} $groups {
+            set x 0
+            set y 0
+            foreach member $members {
+                set x [expr {$x + [lindex $member 1]}]
+                set y [expr {$y + [lindex $member 2]}]
+            }
+            set x [expr {$x / [llength $members]}]
+            set y [expr {$y / [llength $members]}]
+            if {abs($x - [$origin xMin]) + abs($y - [$origin yMin]) > 2 * $step} {
+                set x [expr {($x + [$origin xMin]) / 2}]
+                set y [expr {($y + [$origin yMin]) / 2}]
+            }
+            insert_buffer -load_pins [lmap member $members {lindex $member 0}] -buffer_cell $cell \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clk_slew -net_name clk_slew_net
+            [[lindex $members 0 3] getNet] setSigType CLOCK
+            lappend inserted [format "%s %.3f ns (driver %.3f ns)" {*}[lindex $members 0 0] {*}[lrange [lindex $members 0] 4 5]]
+        }
+    }
+    return $inserted
+}
+
+set slew_skip [dict create]
+foreach net [concat [list $root_net] $trunk_nets $divider_nets] {
+    dict set slew_skip [$net getName] 1
+}
+set_wire_rc -clock -layer Metal3
+for {set round 0} {$round < $clock_slew_rounds} {incr round} {
+    estimate_parasitics -placement
+    set inserted [repair_clock_slew $clock_slew_limit $clock_slew_wire $clock_slew_cell $clock_slew_grid $slew_skip]
+    puts "clock slew: round $round, [llength $inserted] buffers"
+    if {[llength $inserted] == 0} {
+        break
+    }
+}
+if {[llength $inserted] > 0} {
+    error "clock slew: pins above $clock_slew_limit ns remain after $clock_slew_rounds rounds: [join $inserted {, }]"
+}
+set_wire_rc -clock -layer Metal5
+
+# ------------------------------------------------------------------
 # Subtree balance
 # ------------------------------------------------------------------
 

@@ -29,8 +29,12 @@ set hold_margin      0.05
 set repair_passes    10
 
 # Routed nets over the macro rows came out up to a third above their
-# global-route load, so slew and load are repaired with a margin
+# global-route load, so slew and load are repaired with a margin. Slew
+# takes a wider one: weak drivers of long nets (FIFO clock-gate enables,
+# SRAM write data shared by two banks) came out up to 30% above their
+# limit after routing, where the global-route estimate was within 20%.
 set drv_margin       20
+set slew_margin      40
 
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
@@ -56,7 +60,7 @@ estimate_parasitics -global_routing
 report_corner_slack $reports_dir/5_1_grt_pre_repair_timing.rpt
 
 global_route -start_incremental
-repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+repair_design -slew_margin $slew_margin -cap_margin $drv_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes \
     -skip_last_gasp -verbose
 
@@ -66,7 +70,7 @@ remove_rebuffer_chains
 # stage, because two corners in one session skew the forwarded clocks
 set_false_path -hold -to [get_ports {out0_d[*] out0_valid out1_d[*] out1_valid pulse_gate[*]}]
 repair_timing -hold -hold_margin $hold_margin -verbose
-repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+repair_design -slew_margin $slew_margin -cap_margin $drv_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
 
