@@ -28,12 +28,13 @@ set setup_margin     0.10
 set hold_margin      0.05
 set repair_passes    10
 
-# Routed nets over the macro rows came out up to a third above their
-# global-route load, so slew and load are repaired with a margin. Slew
-# takes a wider one: weak drivers of long nets (FIFO clock-gate enables,
-# SRAM write data shared by two banks) came out up to 30% above their
-# limit after routing, where the global-route estimate was within 20%.
-set drv_margin       20
+# Routed nets over the macro rows came out well above their global-route
+# estimate, so slew and load are repaired with wide margins: with 20%,
+# far-bank capture registers still drove up to 360 fF at slow against
+# 300 after routing, and weak drivers of long nets (FIFO clock-gate
+# enables, SRAM write data shared by two banks) came out up to 30% above
+# their slew limit.
+set drv_margin       35
 set slew_margin      40
 
 set ::clock_tree_built 1
