@@ -115,7 +115,9 @@ proc output_net {block inst pin} {
 # serpentine bands across the core, and the order is cut into equal
 # chains. In each chain the falling-edge flops come first, and a lockup
 # latch, transparent while its launching clock is low, sits at every
-# change of clock. A chain never ends on a synchroniser's first stage.
+# change of clock. A chain never ends on a synchroniser's first stage,
+# and no first stage launches into a lockup latch, because sign-off
+# holds a first stage to one flip-flop of its own clock.
 proc stitch_scan_chains {chain_file report_file} {
     global scan_chains scan_in_pads scan_out_pads scan_band_height lockup_master tie_hi_cell
 
@@ -207,6 +209,35 @@ proc stitch_scan_chains {chain_file report_file} {
         }
         if {[is_sync_first_stage [lindex $members end] $domain_of]} {
             error "chain $chain can only end on a synchroniser's first stage"
+        }
+
+        # Nor does a synchroniser's first stage launch into a lockup
+        # latch: it trades places with the nearest earlier register of its
+        # own clock and edge that is no first stage
+        for {set position 0} {$position < [llength $members] - 1} {incr position} {
+            set inst [lindex $members $position]
+            set next [lindex $members [expr {$position + 1}]]
+            if {[lindex [dict get $domain_of $inst] 0] eq [lindex [dict get $domain_of $next] 0] ||
+                ![is_sync_first_stage $inst $domain_of]} {
+                continue
+            }
+            set swap -1
+            for {set back [expr {$position - 1}]} {$back >= 0} {incr back -1} {
+                set other [lindex $members $back]
+                if {[dict get $domain_of $other] ne [dict get $domain_of $inst]} {
+                    break
+                }
+                if {![is_sync_first_stage $other $domain_of]} {
+                    set swap $back
+                    break
+                }
+            }
+            if {$swap < 0} {
+                error "chain $chain: synchroniser first stage [$inst getName] can only launch into a lockup latch"
+            }
+            set other   [lindex $members $swap]
+            set members [lreplace $members $swap $swap $inst]
+            set members [lreplace $members $position $position $other]
         }
 
         # Scan input from the ADC pad
