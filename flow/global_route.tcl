@@ -23,19 +23,20 @@ set diode_cell       sg13g2_antennanp
 set antenna_passes   5
 set antenna_margin   10
 # Detailed routing lost up to 0.35 ns of the slack that repair left on
-# the global route, so setup is repaired with a margin
-set setup_margin     0.10
+# the global route, so setup is repaired with a margin. With 0.10 ns one
+# recovery and one setup endpoint still missed by 0.013 and 0.002 ns.
+set setup_margin     0.15
 set hold_margin      0.05
 set repair_passes    10
 
 # Routed nets over the macro rows came out well above their global-route
-# estimate, so slew and load are repaired with wide margins: with 20%,
+# estimate, so slew and load are repaired with wide margins. With 20%,
 # far-bank capture registers still drove up to 360 fF at slow against
-# 300 after routing, and weak drivers of long nets (FIFO clock-gate
-# enables, SRAM write data shared by two banks) came out up to 30% above
-# their slew limit.
-set drv_margin       35
-set slew_margin      40
+# 300 after routing; with 35% and 40%, two hold buffers drove 362 fF and
+# a few weak drivers of long nets (an NCO output bit, SRAM write data
+# shared by two banks) came out up to 18% above their slew limit.
+set drv_margin       45
+set slew_margin      55
 
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
