@@ -26,7 +26,10 @@ set antenna_margin   10
 # the global route, so setup is repaired with a margin. With 0.10 ns one
 # recovery and one setup endpoint still missed by 0.013 and 0.002 ns.
 set setup_margin     0.15
-set hold_margin      0.05
+
+# Stronger SRAM input drivers cost routed hold: with 0.05 ns of margin
+# one write-data pin missed by 0.002 ns at fast after routing
+set hold_margin      0.08
 set repair_passes    10
 
 # Routed nets over the macro rows came out well above their global-route
@@ -73,6 +76,39 @@ remove_rebuffer_chains
 set_false_path -hold -to [get_ports {out0_d[*] out0_valid out1_d[*] out1_valid pulse_gate[*]}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_design -slew_margin $slew_margin -cap_margin $drv_margin
+
+# SRAM input drivers
+# The pins of the stacked banks lie 400 um and more from the nearest row
+# that a repair buffer can take, and their routed slew came out twice the
+# estimate. A small buffer or register output that drives such a net over
+# sram_reach is replaced by its strongest footprint-free sibling.
+set sram_reach  250
+set sram_driver sg13g2_buf_8
+set upsized 0
+foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set to_sram 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $sram_master && [$iterm isInputSignal]} {
+            set to_sram 1
+            break
+        }
+    }
+    set inst [$driver getInst]
+    if {!$to_sram || ![regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($dbu) > $sram_reach} {
+        replace_cell [get_cells [$inst getName]] $sram_driver
+        incr upsized
+    }
+}
+puts "sram drivers: $upsized buffers replaced by $sram_driver"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
 
