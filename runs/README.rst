@@ -28,4 +28,6 @@ R10    TopMetal1 spine on R09's placement clock tree    0.00      0         -   
 R11    routed layout, whole sign-off      sign-off      -0.79     -10.48    -0.22      0         0      994,750     69fbc7f
 R12    port balance to the clock mean     partial       -1.03     -19.72    -0.11      0         -      990,700     5d084dc
 R13    supply straps at the core edges    partial       -1.21     -37.84    -0.07      0         -      990,936     bd77ae4
+R14    corner loads, adders, clock slew   sign-off      -0.01     -0.02     0.019      0         0      1,024,885   dd9708b
+R15    scan stitch, repair margins        sign-off      0.09      0         0.003      0         0      1,024,523   a814279
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========
