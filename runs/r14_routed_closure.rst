@@ -3,9 +3,9 @@
    r14_routed_closure.rst : timing and electrical closure on the routed layout
    ------------------------------------------------------------------
 
-####################################################
+###########################################################
 R14 Corner-scaled wire loads, prefix adders, whole sign-off
-####################################################
+###########################################################
 
 1 Cause
 =======
