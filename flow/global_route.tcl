@@ -27,8 +27,8 @@ set antenna_margin   10
 # recovery and one setup endpoint still missed by 0.013 and 0.002 ns.
 set setup_margin     0.15
 
-# Stronger SRAM input drivers cost routed hold: with 0.05 ns of margin
-# one write-data pin missed by 0.002 ns at fast after routing
+# SRAM write data came out of routing with 0.003 ns of hold at fast
+# when repaired with 0.05 ns of margin
 set hold_margin      0.08
 set repair_passes    10
 
@@ -66,22 +66,13 @@ report_corner_slack $reports_dir/5_1_grt_pre_repair_timing.rpt
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $drv_margin
-repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes \
-    -skip_last_gasp -verbose
-
-remove_rebuffer_chains
-
-# Bus and gate pins are left out of hold repair here, as in the tree
-# stage, because two corners in one session skew the forwarded clocks
-set_false_path -hold -to [get_ports {out0_d[*] out0_valid out1_d[*] out1_valid pulse_gate[*]}]
-repair_timing -hold -hold_margin $hold_margin -verbose
-repair_design -slew_margin $slew_margin -cap_margin $drv_margin
 
 # SRAM input drivers
 # The pins of the stacked banks lie 400 um and more from the nearest row
 # that a repair buffer can take, and their routed slew came out twice the
-# estimate. A small buffer or register output that drives such a net over
-# sram_reach is replaced by its strongest footprint-free sibling.
+# estimate. A buffer of 1x to 4x that drives such a net over sram_reach
+# is replaced by a buf_8, before setup and hold repair, so that hold
+# repair sees the faster write data.
 set sram_reach  250
 set sram_driver sg13g2_buf_8
 set upsized 0
@@ -109,6 +100,18 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "sram drivers: $upsized buffers replaced by $sram_driver"
+
+repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes \
+    -skip_last_gasp -verbose
+
+remove_rebuffer_chains
+
+# Bus and gate pins are left out of hold repair here, as in the tree
+# stage, because two corners in one session skew the forwarded clocks
+set_false_path -hold -to [get_ports {out0_d[*] out0_valid out1_d[*] out1_valid pulse_gate[*]}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+repair_design -slew_margin $slew_margin -cap_margin $drv_margin
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
 
