@@ -25,7 +25,7 @@ ran in every bench run without firing. The first bench run and its fix are
 recorded in R01 (Bench on the first integrated RTL), and the mutant and
 coverage runs in R02 (Mutants and coverage). No layout, timing, clock-tree or
 power run had been recorded then. The layout, timing, clock-tree and power
-covers are now taken from the routed runs, R15 (routed layout and whole
+covers are now taken from the routed runs, R17 (routed layout and whole
 sign-off on the GDS) the latest of them.
 
 The runs have found no further design fault. The ``reset_pin`` failure of the
@@ -127,7 +127,7 @@ run that covers each.
        load of the specification as the reason (specification, section 11).
      - Electrical check of the sign-off run with the output pads listed as
        macro pins.
-     - Passed for the pads, R15: the 40 listed pad pins are held to their tables. The electrical check stays open on 8 SRAM write-data pins (slew up to 0.629 ns against 0.595 at slow)
+     - Passed, R17: the 40 listed pad pins are held to their tables, and every item of the electrical check passes
    * - R9
      - The falling pad edge (0.68 to 0.94 ns) put the forwarded-clock dividers
        near 3.9 ns, and the rising estimate of 3.4 ns became 3.57 ns with the
@@ -137,7 +137,7 @@ run that covers each.
        early tap for the dividers, give about 2.65 ns rising and 3.0 ns
        falling (specification, section 8).
      - Clock insertion and skew script, every sink on its active edge.
-     - Passed, R15: insertion 2.401 ns and skew 0.416 ns from the pad, extracted, slow with derates
+     - Passed, R17: insertion 2.401 ns and skew 0.426 ns from the pad, extracted, slow with derates
    * - R10
      - The 32-bit NCO step needs two SPI writes, and the ADC domain copied the
        settings at a pulse start without acknowledge, so a pulse could run on
@@ -164,7 +164,7 @@ run that covers each.
        exactly 12.77 ns (specification, section 10.1).
      - Timing reports of the sign-off run, a bus path showing 12.77 ns. RTL
        assertion that the bus registers change only in their enabled cycle.
-     - Assertion passed, R01. Relationship 12.77 ns in the early run. Passed, R15: bus setup slack 3.58 ns at slow and hold 2.49 ns at fast, func
+     - Assertion passed, R01. Relationship 12.77 ns in the early run. Passed, R17: bus setup slack 3.58 ns at slow and hold 2.50 ns at fast, func
    * - R13
      - The SRAM read budget was given as 1.4 ns. Clock-to-output is 6.52 ns at
        a real clock slew and the scan-flop setup 0.33 ns, which leaves 1.1 ns.
@@ -172,7 +172,7 @@ run that covers each.
      - Restated, with every capture register within 50 um of its macro pins
        (specification, section 10.2).
      - Timing reports of the sign-off run, SRAM read paths.
-     - Passed, R15: worst SRAM read path 0.62 ns of setup slack at slow, routed and extracted
+     - Passed, R17: worst SRAM read path 0.65 ns of setup slack at slow, routed and extracted
    * - R14
      - Write data and address need 0.9 to 1.2 ns of hold at the macro, with
        no repair budgeted.
@@ -181,7 +181,7 @@ run that covers each.
        (specification, section 10.3).
      - Timing reports of the sign-off run, hold at both corners after the
        clock tree.
-     - Passed, R15: write data, addresses and controls meet hold in every mode, worst 0.003 ns at fast and 0.201 ns at slow (state_write_word[18] into A_DIN[18] of u_sram_c1_s0)
+     - Passed, R17: write data, addresses and controls meet hold in every mode, worst 0.031 ns at fast (state_write_word[17] into A_DIN[17] of u_sram_c1_s0) and 0.297 ns at slow
    * - S1
      - ``spi_cs_n`` may rise 18 ns after the last SCLK edge while the core uses
        the frame 17 to 25.5 ns after that edge. Chip select high resets the

@@ -30,4 +30,6 @@ R12    port balance to the clock mean     partial       -1.03     -19.72    -0.1
 R13    supply straps at the core edges    partial       -1.21     -37.84    -0.07      0         -      990,936     bd77ae4
 R14    corner loads, adders, clock slew   sign-off      -0.01     -0.02     0.019      0         0      1,024,885   dd9708b
 R15    scan stitch, repair margins        sign-off      0.09      0         0.003      0         0      1,024,523   a814279
+R16    SRAM input drivers at buf_8        sign-off      0.11      0         -0.004     0         0      1,028,043   af4efd7
+R17    SRAM drivers before hold repair    sign-off      0.02      0         0.031      0         0      1,029,207   c84d21b
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========

@@ -3,9 +3,9 @@
    r15_routed_signoff.rst : routed layout and whole sign-off run
    ------------------------------------------------------------------
 
-##############################################
+############################################
 R15 Scan stitch and repair margins, sign-off
-##############################################
+############################################
 
 1 Cause
 =======
@@ -81,11 +81,8 @@ Each check's self-test failed its bad input as it should (a placed database
 without a tree, a TopMetal2 segment added to a net, a cut chain, a missing
 reset, a raised current).
 
-The picture shows the routed design without its filler cells or signal
-wires.
-
-.. image:: das_chip_route.png
-   :width: 600
+The layout picture of R15 was replaced by R17's, which differs from it
+only in the global and detailed route.
 
 5 Sign-off results
 ==================
