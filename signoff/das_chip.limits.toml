@@ -78,6 +78,13 @@ modes          = ["func", "capture"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.20]
 
+# Pulse-gate clock on pulse_clk, clk_adc divided by two
+[[timing.clock]]
+name           = "clk_pulse"
+modes          = ["func", "capture"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.60]
+
 [[timing.clock]]
 name           = "*"
 modes          = ["shift"]
@@ -89,7 +96,7 @@ uncertainty_ns = [0.05, 1.20]
 # ------------------------------------------------------------------
 
 [[timing.port]]
-name    = ["out*", "pulse_gate*"]
+name    = ["out*", "pulse_gate*", "pulse_clk"]
 load_ff = 10000
 
 [[timing.port]]
@@ -130,3 +137,10 @@ against   = "pin"
 [[goal]]
 figure = "bench_bin_updates_per_us"
 min    = 100.0
+
+# Square die at 53% core utilization, within one point, of the frozen
+# design's 2,830,000 um2 of routed cells and SRAMs; die = core + 710 um
+[[goal]]
+figure = "die_area_um2"
+min    = 8996000
+max    = 9261000

@@ -59,14 +59,6 @@ sdc  = ["constraints/das_chip_shift.sdc"]
 # Timing
 # ------------------------------------------------------------------
 
-# The pulse-gate clock on pulse_clk is clk_adc divided by two, with 3%
-# of its period as setup uncertainty like every other clock.
-[[timing.clock]]
-name           = "clk_pulse"
-modes          = ["func", "capture"]
-period_ns      = 20.0
-uncertainty_ns = [0.05, 0.60]
-
 # Board drivers on every input pad, clocks included
 [[timing.port]]
 name   = ["core_clk", "adc_clk", "spi_sclk", "adc0_d*", "adc1_d*", "spi_mosi", "spi_cs_n", "rst_n", "test_mode", "scan_en"]
@@ -74,7 +66,7 @@ driver = "sg13g2_buf_4"
 
 # The same 10 pF board load as the buses and gates
 [[timing.port]]
-name    = ["pulse_clk", "spi_miso"]
+name    = ["spi_miso"]
 load_ff = 10000
 
 # Tester timing in scan shift
