@@ -351,9 +351,11 @@ rises and stay stable for two core cycles, and the receiver samples them on
 the rising edge of ``outX_clk``.
 
 ``outX_valid`` = 1 marks a word, and there is at most one word per
-``outX_clk`` period (58.75 M words/s). While ``outX_valid`` is 0 the value of
-``outX_d`` carries no meaning. At 16 bins and the shortest period (320 ns),
-the 18 words of a pulse take 306 ns of the bus.
+``outX_clk`` period (58.75 M words/s). While ``outX_valid`` is 0, ``outX_d``
+holds the last word sent on the bus, a pad word included, and it is 0x0000
+from ``rst_n`` until the first word. Core and ADC resets do not change it. At
+16 bins and the shortest period (320 ns), the 18 words of a pulse take 306 ns
+of the bus.
 
 5.3 Truncation and padding
 --------------------------

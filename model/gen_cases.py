@@ -368,12 +368,33 @@ def run_loop_gains():
     program.write("LOOP_KI", (1 << 8) | 9)
     expect_key(program, 7)
 
-    program.stop(9)
+    # even shifts with a live integrator on both channels
+    program.wait_gate_to(8)
+    program.write("LOOP_KP", 96)
+    program.write("LOOP_KI", (4 << 8) | 120)
+    expect_key(program, 9)
+
+    program.wait_gate_to(10)
+    program.write("LOOP_KI", (0 << 8) | 3)
+    expect_key(program, 11)
+
+    program.stop(13)
     program.wait_ns(1500)
     for channel in range(2):
         for bin_index in (0, 1, 31, 62, 63):
             program.mem_read(channel, 0, bin_index)
     return program, (Signal(STEP0, 1200, 10, 101), Signal(STEP1, 1000, 12, 102, 0.35))
+
+
+def run_pulse_wrap():
+    # Bit 15 of the pulse number first shows at pulse 32,768, 10.5 ms into
+    # the run at the shortest period, so the channels stay off until then.
+    program = Program("pulse_wrap", 8, 64)
+    program.configure(settings(16, 16, chan_en=0), TRACKING)
+    program.write("CHAN_EN", 3)
+    program.apply_at(32766, "APPLY, channels on from pulse 32766")
+    program.stop()
+    return program, (Signal(STEP0, 1200, 10, 111), Signal(STEP1, 1000, 12, 112, 0.5))
 
 
 def expect_key(program, pulse):
@@ -384,7 +405,7 @@ def expect_key(program, pulse):
 
 RUNS = [run_sustained, run_min_range, run_bank_513, run_host_mem, run_reset_pin,
         run_reset_core, run_reset_adc, run_bin_change, run_nco_apply, run_spi_frames,
-        run_loop_gains]
+        run_loop_gains, run_pulse_wrap]
 
 # ------------------------------------------------------------------
 # Build

@@ -32,4 +32,5 @@ R14    corner loads, adders, clock slew   sign-off      -0.01     -0.02     0.01
 R15    scan stitch, repair margins        sign-off      0.09      0         0.003      0         0      1,024,523   a814279
 R16    SRAM input drivers at buf_8        sign-off      0.11      0         -0.004     0         0      1,028,043   af4efd7
 R17    SRAM drivers before hold repair    sign-off      0.02      0         0.031      0         0      1,029,207   c84d21b
+R18    mutant survivors, better tests     RTL           -         -         -          -         -      -           4757e4e
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========

@@ -27,6 +27,7 @@ module das_bus_monitor #(
 
   // received stream
   int          received       = 0;
+  logic [15:0] held_word      = 16'h0000;
   realtime     last_word_time = 0.0;
   int          errors         = 0;
   int          error_limit    = 1;
@@ -194,9 +195,16 @@ module das_bus_monitor #(
   // Receiver
   // ------------------------------------------------------------------
 
+  // Between words out_d holds the last word sent, pad words included,
+  // and 0x0000 from rst_n until the first word.
   always @(posedge out_clk) begin
-    if (armed && out_valid)
+    if (armed && out_valid) begin
       receive(out_d);
+      held_word = out_d;
+    end
+    else if (armed && out_d !== held_word)
+      fail($sformatf("out%0d_d is %04h while out%0d_valid is low, expected the last word %04h (%s)",
+                     BUS, out_d, BUS, held_word, place()));
   end
 
   // ------------------------------------------------------------------
@@ -207,6 +215,7 @@ module das_bus_monitor #(
   // starts again at a header.
   always @(negedge rst_n) begin
     last_rise   = -1.0;
+    held_word   = 16'h0000;
     frame_state = 0;
     pulse_seen  = 1'b0;
   end
