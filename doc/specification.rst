@@ -727,60 +727,127 @@ Per side                       355
 Both sides                     710
 =============================  ==========
 
-The core is about 2,200 um square, so the die is about 2,910 um square. Each
-side then has 2,910 - 2 x (140 + 180) = 2,270 um between the corner cells,
-room for 28 pads of 80 um, and the south side, the fullest, needs 26.
+The core is sized from the routed design of run R17, which holds
+1,029,207 um2 of standard cells (clock trees, repair buffers and antenna
+diodes included, filler left out) and 1,801,229 um2 of SRAMs, 2,830,436 um2
+in all. At 53% utilization that needs 5.340 mm2, a square of 2,311 um. On
+the site and row grid (0.48 x 3.78 um) the core is 4,814 sites by 611 rows,
+2,310.72 x 2,309.58 um or 5.337 mm2, and R17's cells and SRAMs fill 53.0% of
+it. The die is 3,021.12 um square (9.127 mm2), with the core origin at
+(355.20, 355.32) um on the track grid.
 
-The twelve macros take 12 x 784.48 x 191.34 um = 1.80 mm2. At 53% core
-utilization a 2,200 um core (4.84 mm2) holds 2.57 mm2 of cells and macros,
-which leaves 0.76 mm2 for the standard cells. The outline is fixed at RTL
-freeze from the synthesized area, so that cells and macros fill 53% of the
-core.
+Each side has 3,021 - 2 x (140 + 180) = 2,381 um between the corner cells,
+divided into equal pad slots. The pitch on each side is listed below.
+
+=====  ====  ==========  ==========================
+Side   Pads  Pitch (um)  Gap between pad cells (um)
+=====  ====  ==========  ==========================
+West   23    103.5       23.5
+North  17    140.1       60.1
+East   24    99.2        19.2
+South  26    91.6        11.6
+=====  ====  ==========  ==========================
+
+Every gap takes I/O filler cells, so no supply pad abuts another pad.
 
 7.2 Macro rows
 --------------
 
-The macros stand in two columns of 784.48 um, from x = 360 to 1,144.48 um
-(state banks) and from x = 1,244.48 to 2,028.96 um (accumulator banks), with
-a 100 um gap between them. The rows are listed below from south to north, in
-um from the lower-left corner of the core. R0 puts the pins on the south edge
-of a macro and MX on the north edge.
+The twelve macros (784.48 x 191.34 um each, 1.80 mm2) stand in two
+columns, the state banks from x = 412.80 um and the accumulator banks from
+x = 1,337.28 um, which leaves a gap of 140 um between the columns. The rows
+are listed below from south to north, in um from the lower-left corner of
+the core. R0 puts the pins on the south edge of a macro and MX on the north
+edge.
 
-===============  ===========  ==================================  =============
-Rows (y, um)     Orientation  Contents                            Pins face
-===============  ===========  ==================================  =============
-170 to 361       MX           channel 1 S2, A2                    south channel
-361 to 421                    south channel, far-bank registers
-421 to 612       R0           channel 1 S1, A1                    south channel
-622 to 813       MX           channel 1 S0, A0                    engine band
-813 to 1,387                  engine band
-1,387 to 1,578   R0           channel 0 S0, A0                    engine band
-1,588 to 1,779   MX           channel 0 S1, A1                    north channel
-1,779 to 1,839                north channel, far-bank registers
-1,839 to 2,030   R0           channel 0 S2, A2                    north channel
-===============  ===========  ==================================  =============
+=================  ===========  ==================================  =============
+Rows (y, um)       Orientation  Contents                            Pins face
+=================  ===========  ==================================  =============
+0 to 136           -            south strip
+136 to 327         MX           channel 1 S2, A2                    south channel
+327 to 401         -            south channel, far-bank registers
+401 to 592         R0           channel 1 S1, A1                    south channel
+605 to 796         MX           channel 1 S0, A0                    engine band
+796 to 1,512       -            engine band
+1,512 to 1,703     R0           channel 0 S0, A0                    engine band
+1,716 to 1,907     MX           channel 0 S1, A1                    north channel
+1,907 to 1,981     -            north channel, far-bank registers
+1,981 to 2,172     R0           channel 0 S2, A2                    north channel
+2,172 to 2,310     -            north strip
+=================  ===========  ==================================  =============
 
 Every read capture register sits within 50 um of the pins of its macro
 (section 10.2).
 
-7.3 Strips and channels
------------------------
+The bands follow the cell area that each held in run R17 on the earlier
+2,255.5 x 2,256.7 um core, measured from its routed database and listed
+below with the new sizes.
+
+==============  ==============  ===========  ==========  ==============  ===========
+Band            R17 size (um)   R17 cells    R17 fill    New size (um)   Fill at R17
+==============  ==============  ===========  ==========  ==============  ===========
+Engine band     610.0           776,289 um2  57%         715.9           47%
+Each channel    58.1            37,112 um2   34%         73.3            27%
+South strip     181.4           884 um2      0.2%        136.1           0.3%
+North strip     175.3           28,346 um2   7%          137.5           9%
+Central gap     100.2           50,669 um2   25%         140.0           18%
+West strip      397.4           207,074 um2  23%         412.8           22%
+East strip      189.0           92,983 um2   22%         189.0           22%
+==============  ==============  ===========  ==========  ==============  ===========
+
+The engine band holds three quarters of the logic, so it takes most of the
+extra height. At the placement density of 0.60 it needs at least
+776,289 / 0.5 / 2,310.72 = 672 um to stay below half full, and it gets
+716 um. The strips above and below the macro field held almost nothing in
+R17, so they give up 45 and 38 um. The south strip keeps room for the clock
+trunk lane and the output registers of formatter 1 (section 7.3), and the
+north strip for the SPI slave, the register file and the reset
+synchronisers.
+
+7.3 Strips, channels and the gap
+--------------------------------
 
 The areas outside the macro field hold the units next to their pads:
 
-* The west strip (x below 340 um) holds the ADC domain, capture and both
+* The west strip (x below 408 um) holds the ADC domain, capture and both
   down-converters, against the ADC pads. The FIFOs and the scheduler sit at
   the west end of the engine band.
-* The north strip (y above 2,030 um) holds the SPI slave, the register file
+* The north strip (y above 2,177 um) holds the SPI slave, the register file
   and the reset synchronisers.
-* The east strip (x above 2,049 um) holds formatter 0.
-* The south strip (y below 170 um) holds formatter 1 and the clock entry.
+* The east strip (x above 2,127 um) holds formatter 0.
+* The south strip (y below 131 um) holds the output and forwarded-clock
+  registers of formatter 1, below the middle of its pads and west of the
+  gap, and the clock entry. The rest of formatter 1 is placed freely,
+  because its FIFO is written from the engine band.
 
-From each far channel about 300 signals (128 read data, the rest write data,
-address and control) reach the engine through the central gap and the side
-strips. The gap holds 208 vertical tracks on each of Metal2 and Metal4 (100 um
-at 0.48 um pitch), 416 in all. It carries soft placement blockages, and only
-bus repeaters are placed in it.
+Each channel holds the pin rows of four macros, two in each column, with
+141 signal pins each (9 address, 64 write data, 64 read data, three
+enables and the clock), 564 in all, and the 256 read capture registers of
+its far banks. From each far channel about 300 signals (128 read data, the
+rest write data, address and control) reach the engine band, half of them
+along the channel to the gap and half to the side strips. The channel's
+horizontal layers are Metal3 and Metal5 at a 0.42 um pitch, of which global
+routing keeps 50% and 85%, or 3.2 tracks per um. The 150 signals of one
+column take 47 um, and the 5 um halos on both sides bring that to 57 um,
+which R17's 58 um channel only just held. The new channel of 73 um leaves
+16 um for the hold delay cells that repair puts on the write data and
+address.
+
+The gap carries the inner half of each far channel's buses, about 150
+signals, the clock spine and formatter 1's inputs (16 data, 16 pulse
+number, 11 bin count and 3 control, 46 in all) on its way to the south
+strip. Its vertical layers are Metal2 and Metal4 at a 0.48 um pitch, of
+which global routing keeps 35% and 85%, or 2.5 tracks per um. The 130 um
+inside the halos give 325 tracks for about 200 signals, 62% where R17's
+gap would have carried the same signals at 89%. The gap carries soft
+placement blockages along the macro rows, and only bus repeaters are placed
+in it.
+
+The clock trunk runs along the south strip at y = 68 um and the spine up
+the gap to y = 2,240 um, in the middle of the north strip (section 8).
+The power grid keeps the pitch of section 9. A strap pitch of 75.6 um on a
+2,311 um core raises the mesh drop by the square of the span, about 5%
+over the 2,256 um core of R17.
 
 =================
 8 Clock structure

@@ -114,15 +114,15 @@ set site_name     CoreSite
 set site_width    0.48
 set row_height    3.78
 
-# Core of 4,699 sites by 597 rows (2,255.52 x 2,256.66 um), sized for
-# cells and SRAMs to fill 53% of it after placement. The margin of
-# 355 um a side holds the seal-ring offset (70), the bond pad (70), the
-# pad cell (180) and the core ring (35). The core origin lies on the
-# 0.48 x 0.42 um track grid.
-set core_sites    4699
-set core_rows     597
+# Core of 4,814 sites by 611 rows (2,310.72 x 2,309.58 um), sized for
+# the routed cells and SRAMs to fill 53% of it. The margin of 355 um a
+# side holds the seal-ring offset (70), the bond pad (70), the pad cell
+# (180) and the core ring (35). The core origin lies on the 0.48 x
+# 0.42 um track grid.
+set core_sites    4814
+set core_rows     611
 set core_origin   {355.20 355.32}
-set die_size      2966.28
+set die_size      3021.12
 
 # Pad ring
 set io_sealring      70.0
@@ -175,28 +175,22 @@ set pad_sides [dict create \
     }]
 
 # SRAM field in core coordinates. State banks stand in the left column
-# and accumulator banks in the right, with a 100 um gap between them for
+# and accumulator banks in the right, with a 140 um gap between them for
 # the clock spine and the far-bank buses. R0 faces the pins south and
-# MX north, so each pin row faces a channel or the engine band.
-#
-# The rows follow the floorplan of a 2,200 um core, grown to this one.
-# The pin channels (58 um), the pairs' spacing (13 um) and the gap keep
-# their widths, and the extra width and height go to the free strips in
-# the plan's proportions: 2.1 to 1 for the west and east strips, and
-# 1.06 times each of the south strip, the engine band and the north
-# strip. Rows and columns lie on the row and site grid.
+# MX north, so each pin row faces a channel or the engine band. Rows
+# and columns lie on the row and site grid.
 set macro_columns {
-    s    397.44
-    a   1282.08
+    s    412.80
+    a   1337.28
 }
 #     channel  bank   y (um)   orient
 set macro_rows {
-    {1        2       181.44   MX}
-    {1        1       430.92   R0}
-    {1        0       635.04   MX}
-    {0        0      1436.40   R0}
-    {0        1      1640.52   MX}
-    {0        2      1890.00   R0}
+    {1        2       136.08   MX}
+    {1        1       400.68   R0}
+    {1        0       604.80   MX}
+    {0        0      1512.00   R0}
+    {0        1      1716.12   MX}
+    {0        2      1980.72   R0}
 }
 set macro_halo         5.0
 set manufacturing_grid 0.005
@@ -256,8 +250,8 @@ set macro_m5_offset   10.0
 # two straps, since a strap that meets the lane is moved off its pitch
 # and loses its vias to TopMetal2.
 set clock_lane_width  16.0
-set south_trunk_y     92.0
-set spine_top_y       2176.0
+set south_trunk_y     68.0
+set spine_top_y       2240.0
 
 # ------------------------------------------------------------------
 # Placement
@@ -266,15 +260,19 @@ set spine_top_y       2176.0
 set place_density       0.60
 set place_pad_sites     1
 
-# Formatter seed blocks, in um from the core's lower-left corner: the
-# east strip's y span for formatter 0, beside the middle of the out0
-# pads. Formatter 1 is left to the placer, since a block in the south
-# strip, beside the out1 pads or centred under the gap, overflowed
-# global routing in the gap and over the channel-1 state banks. Each
-# block stands clear of the macro halo by the gap.
+# Formatter seed blocks, in um from the core's lower-left corner. All
+# of formatter 0's registers go in the east strip over the y span given,
+# beside the middle of the out0 pads. Formatter 1 seeds only its output
+# and forwarded-clock registers, in the south strip over the x span
+# given, below the middle of the out1 pads and west of the gap. A block
+# of all its registers there once overflowed global routing in the gap,
+# since the FIFO's inputs come from the engine band. Each block stands
+# clear of the macro halo by the gap.
 set formatter_strip_gap     5.0
 set formatter_east_span     {330.0 700.0}
-set formatter_south_span    {}
+set formatter_east_members  {*}
+set formatter_south_span    {1030.0 1190.0}
+set formatter_south_members {out_d* out_valid* out_clk*}
 
 # Setup repair aims a little past zero, so that legalisation and the
 # wires of global routing find some slack left
@@ -301,11 +299,13 @@ set scan_band_height  40.0
 # Checks
 # ------------------------------------------------------------------
 
-# Utilisation of cells and macros after placement. The SRAMs alone fill
-# 35% of the core, so less than 40% means logic is missing, and more
-# than 70% leaves the engine band too little room to route.
-set util_target         53.0
-set util_band           {40.0 70.0}
+# Utilisation of cells and macros, filler left out. After placement the
+# SRAMs alone fill 34% of the core, so less than 40% means logic is
+# missing, and more than 70% leaves the engine band too little room to
+# route. The routed design must hold the target within one point.
+set util_target           53.0
+set util_band             {40.0 70.0}
+set util_routed_tolerance 1.0
 
 # Chains within 10% of an equal share of the scan flops
 set scan_length_margin  0.10

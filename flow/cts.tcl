@@ -180,7 +180,8 @@ puts "clock fanout: [split_clock_fanout $clock_fanout_limit $clock_split_cell] n
 # The root, ribs and divider nets of the trunk are left as built, and
 # so is a net whose driver the timer gives no slew: the tree builder's
 # first buffers behind a clock gate read 0 ns there, and a buffer in
-# front of their loads changed nothing in eight rounds.
+# front of their loads changed nothing in eight rounds. A buffer whose
+# own slew is near the limit is sized up instead.
 set clock_slew_limit  0.13
 set clock_slew_wire   0.02
 set clock_slew_cell   sg13g2_buf_8
@@ -202,6 +203,16 @@ proc repair_clock_slew {limit wire_slew cell grid skip} {
         set source [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
         set source_slew [get_property $source slew_max]
         if {$source_slew == 0.0} {
+            continue
+        }
+
+        # A driver near the limit on its own is sized up first, since a
+        # buffer in front of its loads leaves it the same wire to drive
+        set master [[$driver getInst] getMaster]
+        if {$source_slew > $limit - $wire_slew && [regexp {^sg13g2_buf_([1248])$} [$master getName] match size]} {
+            set larger sg13g2_buf_[expr {2 * $size}]
+            replace_cell [get_cells [[$driver getInst] getName]] $larger
+            lappend inserted [format "%s sized to %s (%.3f ns)" [[$driver getInst] getName] $larger $source_slew]
             continue
         }
         foreach iterm [$net getITerms] {
@@ -271,11 +282,13 @@ set_wire_rc -clock -layer Metal5
 # 64, and their trees differ by a level. SRAMs are held a set lead
 # ahead of the registers, because their read path is the longest in
 # the design and their write pins need hold, and both gain from an
-# early clock.
+# early clock. A lead of 0.15 ns behind the latest register left an
+# SRAM clock 0.10 ns after the engine register that launches its write
+# data at fast, and 0.031 ns of hold against the macro's 0.35 ns.
 set balance_cell   sg13g2_buf_4
 set balance_step   0.12
 set balance_rounds 16
-set sram_lead      0.15
+set sram_lead      0.30
 
 proc clock_sinks {net} {
     set sinks {}

@@ -20,8 +20,8 @@ set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 # Formatter seeds
 # ------------------------------------------------------------------
 
-# Each formatter's registers are set in a block in its strip beside the
-# output pads and held there through global placement, so that its
+# Each formatter's registers, or those named, are set in a block in its
+# strip beside the output pads and held there through global placement, so that its
 # gates gather round them. Left free, the placer strung formatter 0's
 # FIFO read mux across two macro rows, where its nets could cross the
 # SRAMs only on Metal5 and no repeater could stand. The placer's
@@ -29,13 +29,16 @@ set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 # against a region's area. Every other row, and half a register's width
 # beside each register, is left for the gates. The registers are
 # released after placement.
-proc seed_block {unit x_min y_min width height} {
+proc seed_block {unit patterns x_min y_min width height} {
     global dbu core
     set block [ord::get_db_block]
     set members {}
     foreach inst [$block getInsts] {
-        if {[string match "u_core.$unit.*" [$inst getName]]} {
-            lappend members $inst
+        foreach pattern $patterns {
+            if {[string match "u_core.$unit.$pattern" [$inst getName]]} {
+                lappend members $inst
+                break
+            }
         }
     }
     if {[llength $members] == 0} {
@@ -82,12 +85,12 @@ set south_height [expr {double($macro_south) / $dbu - $strip_gap - double([$core
 # An empty span leaves that formatter to the placer
 set seeded {}
 if {[llength $formatter_east_span] == 2} {
-    lappend seeded {*}[seed_block u_fmt0 $east_x \
+    lappend seeded {*}[seed_block u_fmt0 $formatter_east_members $east_x \
         [expr {double([$core yMin]) / $dbu + [lindex $formatter_east_span 0]}] \
         $east_width [expr {[lindex $formatter_east_span 1] - [lindex $formatter_east_span 0]}]]
 }
 if {[llength $formatter_south_span] == 2} {
-    lappend seeded {*}[seed_block u_fmt1 \
+    lappend seeded {*}[seed_block u_fmt1 $formatter_south_members \
         [expr {double([$core xMin]) / $dbu + [lindex $formatter_south_span 0]}] \
         [expr {double([$core yMin]) / $dbu}] \
         [expr {[lindex $formatter_south_span 1] - [lindex $formatter_south_span 0]}] $south_height]

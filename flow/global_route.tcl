@@ -101,6 +101,38 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "sram drivers: $upsized buffers replaced by $sram_driver"
 
+# Reset tree
+# Fanout repair builds each reset net as a tree of buf_1 and buf_2 with
+# eight loads a stage, 0.4 ns a level at slow. The formatters' forwarded
+# clock registers take the falling edge, so their recovery check has
+# half a cycle, and six such levels left 0.016 ns. Every buffer on a
+# flop's reset pin, back to the synchroniser, is sized to a buf_4.
+set reset_driver sg13g2_buf_4
+set reset_buffers [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set reset_pin [$inst findITerm RESET_B]
+    if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
+        continue
+    }
+    set net [$reset_pin getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set buffer [$driver getInst]
+        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [dict exists $reset_buffers [$buffer getName]]} {
+            break
+        }
+        dict set reset_buffers [$buffer getName] [[$buffer getMaster] getName]
+        set net [[$buffer findITerm A] getNet]
+    }
+}
+set upsized 0
+dict for {name master} $reset_buffers {
+    if {[regexp {^sg13g2_buf_[12]$} $master]} {
+        replace_cell [get_cells $name] $reset_driver
+        incr upsized
+    }
+}
+puts "reset tree: [dict size $reset_buffers] buffers, $upsized replaced by $reset_driver"
+
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes \
     -skip_last_gasp -verbose
 

@@ -45,8 +45,46 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     switch -glob -- [$master getType] {
         BLOCK   { lappend macros $inst }
+        CORE_SPACER { }
         CORE*   { lappend cells  $inst }
         PAD*    { lappend pads   $inst }
+    }
+}
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# The die must be square, and its area inside the window of the
+# specification's die-area goal
+proc die_area_window {limits_file} {
+    set source [open $limits_file]
+    set text [read $source]
+    close $source
+    foreach block [lrange [split [string map {"\[\[goal\]\]" "\x01"} $text] "\x01"] 1 end] {
+        if {[regexp {figure\s*=\s*"die_area_um2"} $block]
+            && [regexp {\nmin\s*=\s*([0-9.]+)} $block match low]
+            && [regexp {\nmax\s*=\s*([0-9.]+)} $block match high]} {
+            return [list $low $high]
+        }
+    }
+    error "no die_area_um2 goal with min and max in $limits_file"
+}
+if {[catch {die_area_window $project_dir/signoff/das_chip.limits.toml} window]} {
+    fail "die area window: $window"
+} else {
+    lassign $window die_low die_high
+    set die_width  [um [$die dx]]
+    set die_height [um [$die dy]]
+    set die_area   [expr {$die_width * $die_height}]
+    set figure [format "die %.2f x %.2f um, %.0f um2, window %.0f to %.0f um2" \
+        $die_width $die_height $die_area $die_low $die_high]
+    if {[$die dx] != [$die dy]} {
+        fail "$figure, not square"
+    } elseif {$die_area < $die_low || $die_area > $die_high} {
+        fail "$figure, outside the window"
+    } else {
+        pass $figure
     }
 }
 
@@ -73,6 +111,26 @@ if {$utilisation < $util_low || $utilisation > $util_high} {
     fail "$figure outside $util_low to $util_high%"
 } else {
     pass $figure
+}
+
+# The routed design holds the target within one point. The placed
+# figure, from that stage's own report of this check, stands beside it.
+if {[info exists ::env(PLACED_REPORT)]} {
+    set placed "none"
+    if {![catch {open $::env(PLACED_REPORT)} source]} {
+        regexp {CHECK PASS: utilisation ([0-9.]+)%} [read $source] match placed
+        close $source
+    }
+    if {$placed eq "none"} {
+        fail "no placed utilisation in $::env(PLACED_REPORT)"
+    }
+    set figure [format "routed utilisation %.1f%% against %.0f%% +- %.1f, placed %s%%" \
+        $utilisation $util_target $util_routed_tolerance $placed]
+    if {abs($utilisation - $util_target) > $util_routed_tolerance} {
+        fail $figure
+    } else {
+        pass $figure
+    }
 }
 
 # ------------------------------------------------------------------
