@@ -125,7 +125,7 @@ $(REPORT_DIR)/6_final.png: $(BUILD_DIR)/6_final.def flow/picture.py
 # Checks
 # ------------------------------------------------------------------
 
-.PHONY: check-floorplan check-floorplan-selftest flow-ci ci
+.PHONY: check-floorplan check-floorplan-selftest check-floorplan-routed flow-ci ci
 
 # The checks read the placed design, or with CHECK_STAGE=3_1_place_gp
 # the globally placed one
@@ -137,20 +137,36 @@ check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 		2>&1 | tee $(REPORT_DIR)/$(CHECK_STAGE)_check_floorplan.rpt
 
-# The check must fail on a placement with one SRAM rotated
+# The check must fail on a placement with one SRAM rotated, and on one
+# whose die is cut to the earlier 2,966 um outline
+define floorplan_bad_case
+	@CHECK_DB=$(CHECK_DB) BAD_DB=$(SELFTEST_DIR)/$(1).odb \
+		$(OPENROAD) -no_init -exit scripts/$(2).tcl > $(SELFTEST_DIR)/$(1).log 2>&1
+	@if CHECK_DB=$(SELFTEST_DIR)/$(1).odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+		> $(SELFTEST_DIR)/$(1).check.log 2>&1; then \
+		echo "check-floorplan-selftest: FAIL, $(1) passed"; exit 1; \
+	elif grep -q "$(3)" $(SELFTEST_DIR)/$(1).check.log; then \
+		echo "check-floorplan-selftest: PASS, $(1) was caught"; \
+	else \
+		echo "check-floorplan-selftest: FAIL, $(1) failed for another reason"; \
+		tail -n 20 $(SELFTEST_DIR)/$(1).check.log; exit 1; \
+	fi
+endef
+
 check-floorplan-selftest: $(CHECK_DB)
 	@mkdir -p $(SELFTEST_DIR)
-	CHECK_DB=$(CHECK_DB) BAD_DB=$(SELFTEST_DIR)/rotated_macro.odb \
-		$(OPENROAD) -no_init -exit scripts/rotate_macro.tcl > $(SELFTEST_DIR)/rotate.log 2>&1
-	@if CHECK_DB=$(SELFTEST_DIR)/rotated_macro.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-		> $(SELFTEST_DIR)/check.log 2>&1; then \
-		echo "check-floorplan-selftest: FAIL, the rotated macro passed"; exit 1; \
-	elif grep -q "orientation" $(SELFTEST_DIR)/check.log; then \
-		echo "check-floorplan-selftest: PASS, the rotated macro was caught"; \
-	else \
-		echo "check-floorplan-selftest: FAIL, the check failed for another reason"; \
-		tail -n 20 $(SELFTEST_DIR)/check.log; exit 1; \
-	fi
+	$(call floorplan_bad_case,rotated_macro,rotate_macro,orientation)
+	$(call floorplan_bad_case,small_die,shrink_die,outside the window)
+
+# The routed design against the same targets, with its utilisation held
+# to the target within one point beside the placed figure
+check-floorplan-routed: $(BUILD_DIR)/6_final.odb $(REPORT_DIR)/3_place_check_floorplan.rpt
+	CHECK_DB=$(BUILD_DIR)/6_final.odb PLACED_REPORT=$(REPORT_DIR)/3_place_check_floorplan.rpt \
+		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+		2>&1 | tee $(REPORT_DIR)/6_final_check_floorplan.rpt
+
+$(REPORT_DIR)/3_place_check_floorplan.rpt: $(BUILD_DIR)/3_place.odb scripts/check_floorplan.tcl
+	$(MAKE) check-floorplan CHECK_STAGE=3_place
 
 # CI's flow stops after global placement and scan stitching, which
 # keeps it near 20 minutes. Repair and detailed placement run with
@@ -192,10 +208,17 @@ signoff-run: gds
 
 OWN_CHECKS       := scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
                     check-clock-insertion check-clock-insertion-selftest \
-                    route-layers route-layers-selftest supply-em supply-em-selftest
+                    check-floorplan-routed route-layers route-layers-selftest \
+                    supply-em supply-em-selftest ir-report ir-report-selftest
 
-signoff: signoff-run
-	$(MAKE) -k $(OWN_CHECKS)
+# The own checks and the hand-off views run even when the command finds
+# an item open, and the target fails if any of them failed
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/das_chip || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) handoff handoff-selftest || status=1; \
+	exit $$status
 
 # Everything that runs without a layout
 test: check-model signoff-function reset-sim reset-sim-selftest
@@ -205,8 +228,14 @@ ci: test flow-ci signoff-early
 
 include tests/verification.mk
 -include flow/backend.mk
+-include flow/eco.mk
 include scripts/supply_em.mk
+include scripts/ir_report.mk
 include scripts/route_layers.mk
+
+# The hand-off folder takes the IR and supply EM reports
+HANDOFF_REPORTS  := $(IR_EM_REPORTS)
+include scripts/handoff.mk
 
 .PHONY: FORCE
 FORCE:

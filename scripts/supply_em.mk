@@ -10,8 +10,10 @@ SUPPLY_EM_DB     ?= $(SIGNOFF_RUN)/layout/final.odb
 SUPPLY_EM_DIR    := $(BUILD_DIR)/supply_em/$(notdir $(SIGNOFF_RUN))
 SUPPLY_EM_SHAPES := $(SUPPLY_EM_DIR)/shapes.tsv
 SUPPLY_EM_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+SUPPLY_EM_REPORT := $(REPORT_DIR)/supply_em.rpt
 
-SUPPLY_EM_CHECK   = $(PYTHON) scripts/supply_em.py --lef $(SUPPLY_EM_LEF) --shapes $(SUPPLY_EM_SHAPES)
+SUPPLY_EM_CHECK   = $(PYTHON) scripts/supply_em.py --lef $(SUPPLY_EM_LEF) --shapes $(SUPPLY_EM_SHAPES) \
+                    --signoff-report $(SIGNOFF_RUN)/report.json
 
 # Supply shapes and via cuts of the sign-off layout
 $(SUPPLY_EM_SHAPES): $(SUPPLY_EM_DB) scripts/supply_em_shapes.tcl
@@ -21,10 +23,16 @@ $(SUPPLY_EM_SHAPES): $(SUPPLY_EM_DB) scripts/supply_em_shapes.tcl
 		|| { tail -n 5 $(SUPPLY_EM_DIR)/shapes.log; exit 1; }
 	@mv $@.part $@
 
-supply-em: $(SUPPLY_EM_SHAPES)
-	@mkdir -p $(REPORT_DIR)
+supply-em: $(SUPPLY_EM_REPORT)
+
+# The check runs every time, and its report stands only while it passes,
+# so a hand-off that takes the report as a prerequisite gets a fresh one
+$(SUPPLY_EM_REPORT): $(SUPPLY_EM_SHAPES) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
 	$(SUPPLY_EM_CHECK) --nets "$(SUPPLY_NETS)" --ir-dir $(SIGNOFF_RUN)/ir \
-		--report $(REPORT_DIR)/supply_em.rpt
+		--report $@.part
+	@mv $@.part $@
 
 # The check must fail on the sign-off currents of one net with one of
 # them 1000 times larger, with one segment over the limit more than the
@@ -38,6 +46,7 @@ supply-em-selftest: $(SUPPLY_EM_SHAPES)
 	@mkdir -p $(SUPPLY_EM_BAD)/ir
 	awk -F, -v OFS=, 'NR == 2 { $$7 = $$7 * 1000 } { print }' $(SIGNOFF_RUN)/ir/$(SUPPLY_EM_NET).current.csv \
 		> $(SUPPLY_EM_BAD)/ir/$(SUPPLY_EM_NET).current.csv
+	cp $(SIGNOFF_RUN)/ir/$(SUPPLY_EM_NET).log $(SUPPLY_EM_BAD)/ir/
 	-$(SUPPLY_EM_CHECK) --nets $(SUPPLY_EM_NET) --ir-dir $(SIGNOFF_RUN)/ir > $(SUPPLY_EM_BAD)/base.log 2>&1
 	@base=$$($(SUPPLY_EM_OVER) $(SUPPLY_EM_BAD)/base.log); \
 	if [ -z "$$base" ]; then \

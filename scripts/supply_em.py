@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import os
 import re
 import sys
@@ -36,6 +37,15 @@ VIA_REACH = 8.0
 VIA_BIN = VIA_REACH
 
 LISTED = 5
+
+# Groups of the grid that every net must reach, in report order. The
+# straps of each layer form their own group, named after the layer.
+GROUPS = ["core ring", "TopMetal2 straps", "TopMetal1 straps", "Metal5 straps",
+          "Metal1 rails", "stacked vias", "ring to pads", "SRAM supply pins"]
+MACRO_GROUPS = {"Metal5 straps", "SRAM supply pins"}
+RAIL_KINDS = {"followpin", "core", "endcap"}
+VIA_KINDS = {"via", "drcfill"}
+PAD_KINDS = {"pad", "cover", "pin"}
 
 
 class CheckError(Exception):
@@ -115,6 +125,7 @@ def read_shapes(path, nets):
     shapes = defaultdict(list)
     cuts = defaultdict(list)
     via_cut_layer = {}
+    terms = []
     try:
         handle = open(path)
     except OSError as error:
@@ -128,6 +139,11 @@ def read_shapes(path, nets):
                     layout = fields[1]
                 elif kind == "dbu":
                     dbu = float(fields[1])
+                elif (kind, len(fields)) in (("die", 5), ("core", 5), ("macro", 7)):
+                    # Outlines and macros serve the IR report
+                    pass
+                elif kind == "term" and len(fields) == 4:
+                    terms.append((fields[1], fields[2], fields[3]))
                 elif kind == "shape" and len(fields) == 8:
                     box = tuple(int(value) / dbu for value in fields[4:8])
                     shapes[(fields[1], fields[2])].append(box + (fields[3],))
@@ -146,7 +162,14 @@ def read_shapes(path, nets):
     for net in nets:
         if not any(key[0] == net for key in shapes):
             raise CheckError(f"net {net} has no shapes in {path}")
-    return layout, shapes, cuts
+
+    # A macro supply pin on a net that was not written would go unchecked
+    written = {key[0] for key in shapes}
+    for instance, pin, net in terms:
+        if net not in written:
+            raise CheckError(f"{instance}/{pin} is on {net}, which {path} does not hold")
+    macro_nets = {net for _, _, net in terms}
+    return layout, shapes, cuts, macro_nets
 
 
 class ShapeBins:
@@ -164,6 +187,13 @@ class ShapeBins:
             for by in range(int(min(y0, y1) // SHAPE_BIN), int(max(y0, y1) // SHAPE_BIN) + 1):
                 found.update(self.bins.get((bx, by), ()))
         return found
+
+    def contains(self, x, y):
+        for index in self.near(x, y, x, y):
+            x0, y0, x1, y1, _ = self.boxes[index]
+            if x0 - EDGE <= x <= x1 + EDGE and y0 - EDGE <= y <= y1 + EDGE:
+                return True
+        return False
 
 
 def wire_width(segment, bins, with_cells):
@@ -293,18 +323,45 @@ def read_currents(path, routing, pairs):
 
 def new_result(layer, kind, limit):
     return {"layer": layer, "kind": kind, "limit": limit, "checked": 0, "over": 0,
-            "worst": None, "unmatched": [], "links": 0, "floored": 0}
+            "worst": None, "unmatched": [], "unsorted": [], "links": 0, "floored": 0,
+            "groups": {}}
 
 
-def note(result, density, current, size, shape, where):
+def note(result, density, current, size, shape, where, group):
     result["checked"] += 1
     if density > result["limit"]:
         result["over"] += 1
     if result["worst"] is None or density > result["worst"][0]:
-        result["worst"] = (density, current, size, shape, where)
+        result["worst"] = (density, current, size, shape, where, group)
+    tally = result["groups"].setdefault(group, {"checked": 0, "over": 0, "worst": None})
+    tally["checked"] += 1
+    if density > result["limit"]:
+        tally["over"] += 1
+    if tally["worst"] is None or density > tally["worst"][0]:
+        tally["worst"] = (density, current, size, shape, where)
 
 
-def check_wires(layer, rows, boxes, limit):
+def wire_group(layer, kind, segment, ring):
+    if kind == "ring":
+        return "core ring"
+    if kind == "stripe":
+        x = (segment[0] + segment[2]) / 2
+        y = (segment[1] + segment[3]) / 2
+        if ring and ring[0] <= x <= ring[2] and ring[1] <= y <= ring[3]:
+            return f"{layer} straps"
+        return "ring to pads"
+    if kind in RAIL_KINDS:
+        return "Metal1 rails"
+    if kind in VIA_KINDS:
+        return "stacked vias"
+    if kind in PAD_KINDS:
+        return "ring to pads"
+    if kind == "block":
+        return "SRAM supply pins"
+    return None
+
+
+def check_wires(layer, rows, boxes, limit, ring):
     # The solver puts a cell's supply terminal at the centre of each of its
     # pin shapes and chains the rail's nodes through them, so the rail's own
     # current runs through links that leave the grid for a standard-cell
@@ -321,7 +378,11 @@ def check_wires(layer, rows, boxes, limit):
         if width is None or width[0] <= 0:
             result["unmatched"].append(f"line {line} {where}")
             continue
-        note(result, current / width[0], current, f"{width[0]:.3f} um", width[1], where)
+        group = wire_group(layer, width[1], segment, ring)
+        if group is None:
+            result["unsorted"].append(f"line {line} {where} on a {width[1]} shape")
+            continue
+        note(result, current / width[0], current, f"{width[0]:.3f} um", width[1], where, group)
     return result
 
 
@@ -346,7 +407,7 @@ def nearest(bins, x, y):
     return best
 
 
-def check_vias(cut_layer, rows, cut_centres, limit):
+def check_vias(cut_layer, rows, cut_centres, limit, pins):
     # Solver rows between the same two nodes are parallel paths and are added
     groups = {}
     for x0, y0, x1, y1, current, line in rows:
@@ -394,8 +455,48 @@ def check_vias(cut_layer, rows, cut_centres, limit):
                 continue
             cuts = 1
             result["floored"] += 1
-        note(result, current / cuts, current, f"{cuts} cuts", "via", where)
+        group = "SRAM supply pins" if pins.contains(*key[0]) else "stacked vias"
+        note(result, current / cuts, current, f"{cuts} cuts", "via", where, group)
     return result
+
+
+# ------------------------------------------------------------------
+# Solver power
+# ------------------------------------------------------------------
+
+def read_solver_power(ir_dir, net):
+    path = os.path.join(ir_dir, f"{net}.log")
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise CheckError(f"cannot read the solver log: {error}")
+    values = {}
+    for name in ("Total power", "Supply voltage"):
+        match = re.search(rf"^{name}\s*:\s*([0-9.eE+-]+)\s*[WV]\s*$", text, re.M)
+        if not match:
+            raise CheckError(f"{path} gives no {name.lower()}")
+        values[name] = float(match.group(1))
+    return values["Total power"] * 1000.0, values["Supply voltage"]
+
+
+def read_run_power(path):
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+        figures = report["figures"]
+        total = float(figures["power_mw"])
+        pads = float(figures["pad_power_mw"])
+        items = {item["name"]: item["text"] for item in report["checks"]["power"]["items"]}
+    except OSError as error:
+        raise CheckError(f"cannot read the sign-off report: {error}")
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path}: no power figures ({error})")
+    match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", items.get("total", ""))
+    if not match:
+        raise CheckError(f"{path}: the power item names no run")
+    return {"total": total, "pads": pads, "workload": match.group(1),
+            "mode": match.group(2), "corner": match.group(3)}
 
 
 # ------------------------------------------------------------------
@@ -410,14 +511,43 @@ def unit(result):
     return "mA/um" if result["kind"] == "wire" else "mA/cut"
 
 
-def write_report(out, args, layout, stack, results, seconds):
+def group_rows(layer_results):
+    merged = {}
+    for result in layer_results:
+        for group, tally in result["groups"].items():
+            entry = merged.setdefault(group, {"checked": 0, "over": 0, "worst": None})
+            entry["checked"] += tally["checked"]
+            entry["over"] += tally["over"]
+            used = tally["worst"][0] / result["limit"]
+            if entry["worst"] is None or used > entry["worst"][0]:
+                entry["worst"] = (used, result, tally["worst"])
+    return merged
+
+
+def write_report(out, args, layout, stack, results, run_power, seconds):
     rule = "# " + "-" * 66
+    core_power = run_power["total"] - run_power["pads"]
     out += [rule, "# Supply electromigration", rule]
     out.append(f"layout         {layout}")
     out.append(f"solver output  {args.ir_dir}")
     out.append(f"technology     {args.lef}")
-    out.append(f"current scale  {PEAK_POWER_SCALE:g} x solver current (peak power)")
+    out.append(f"power          {core_power:.2f} mW, the core's share of {run_power['total']:.2f} mW "
+               f"on {run_power['workload']} ({run_power['mode']}, {run_power['corner']})")
+    out.append(f"current scale  {PEAK_POWER_SCALE:g} x solver current, as at {PEAK_POWER_SCALE:g} x peak "
+               f"power ({PEAK_POWER_SCALE * core_power:.2f} mW)")
     out.append(f"limit          {EM_SHARE:g} x {DC_DERATE:g} x DCCURRENTDENSITY AVERAGE")
+    out.append("")
+    out.append("The solver's branch currents come from the sustained run's instance power, which the")
+    out.append("sign-off power check computes. The pads' own current "
+               f"({run_power['pads']:.2f} mW) is left out, as in the solver.")
+    out.append("Every branch is matched to a layout shape and put in one of these groups:")
+    for group, text in (("core ring", "TopMetal1 and TopMetal2 ring inside the pads"),
+                        ("<layer> straps", "TopMetal2, TopMetal1 and Metal5 straps inside the ring"),
+                        ("Metal1 rails", "follow-pin rails and their links through cell pins"),
+                        ("stacked vias", "Via1 to TopVia2 cuts and the via plates between them"),
+                        ("ring to pads", "straps outside the ring, pad cell pins and bond pads"),
+                        ("SRAM supply pins", "Metal4 pins of the SRAMs and the Via4 cuts on them")):
+        out.append(f"  {group:<18}{text}")
     out.append("")
     out.append("Limits derived from the technology LEF:")
     out.append(f"{'layer':<11}{'type':<9}{'LEF':>8}{'limit':>10}  unit")
@@ -428,20 +558,36 @@ def write_report(out, args, layout, stack, results, seconds):
                        f"{limit_of(layer):>10.4g}  {kind}")
 
     order = {layer["name"]: index for index, layer in enumerate(stack)}
-    for net, (rows, layer_results) in results.items():
+    for net, (rows, layer_results, solver_power, volts) in results.items():
         layer_results.sort(key=lambda item: order[item["layer"]])
         out += ["", rule, f"# Net {net}, {rows} solver segments", rule]
+        out.append(f"Solver power {solver_power:.1f} mW, net at {volts:g} V ({net}.log).")
+        out.append("")
         out.append("Worst segment per layer, currents in mA at the scaled power:")
         out.append(f"{'layer':<11}{'checked':>8}{'over':>6}{'current':>10}{'size':>12}"
-                   f"{'density':>10}{'limit':>8}{'margin':>10}  {'unit':<8}{'shape':<11}location")
+                   f"{'density':>10}{'limit':>8}{'margin':>10}  {'unit':<8}{'shape':<11}"
+                   f"{'group':<18}location")
         for result in layer_results:
             if result["worst"] is None:
                 out.append(f"{result['layer']:<11}{result['checked']:>8}{result['over']:>6}")
                 continue
-            density, current, size, shape, where = result["worst"]
+            density, current, size, shape, where, group = result["worst"]
             out.append(f"{result['layer']:<11}{result['checked']:>8}{result['over']:>6}"
                        f"{current:>10.4f}{size:>12}{density:>10.4f}{result['limit']:>8.3f}"
-                       f"{margin(result):>9.1f}%  {unit(result):<8}{shape:<11}{where}")
+                       f"{margin(result):>9.1f}%  {unit(result):<8}{shape:<11}{group:<18}{where}")
+
+        merged = group_rows(layer_results)
+        out.append("")
+        out.append("Worst segment per group:")
+        out.append(f"{'group':<18}{'checked':>8}{'over':>6}  {'layer':<11}{'density':>10}"
+                   f"{'limit':>8}{'margin':>10}  {'unit':<8}location")
+        for group in [name for name in GROUPS if name in merged] + sorted(set(merged) - set(GROUPS)):
+            entry = merged[group]
+            used, result, worst = entry["worst"]
+            out.append(f"{group:<18}{entry['checked']:>8}{entry['over']:>6}  {result['layer']:<11}"
+                       f"{worst[0]:>10.4f}{result['limit']:>8.3f}{100.0 * (1.0 - used):>9.1f}%  "
+                       f"{unit(result):<8}{worst[4]}")
+
         out.append("")
         for result in layer_results:
             if result["kind"] == "via":
@@ -451,15 +597,16 @@ def write_report(out, args, layout, stack, results, seconds):
             if result["links"]:
                 out.append(f"{result['layer']}: {result['links']} solver links through "
                            f"standard-cell pins, judged at the grid width")
-            for item in result["unmatched"][:LISTED]:
-                out.append(f"{result['layer']}: no layout shape for {item}")
-            if len(result["unmatched"]) > LISTED:
-                out.append(f"{result['layer']}: {len(result['unmatched']) - LISTED} more without a shape")
+            for kind, text in (("unmatched", "no layout shape for"), ("unsorted", "no group for")):
+                for item in result[kind][:LISTED]:
+                    out.append(f"{result['layer']}: {text} {item}")
+                if len(result[kind]) > LISTED:
+                    out.append(f"{result['layer']}: {len(result[kind]) - LISTED} more with {text}")
 
     out += ["", rule, "# Margin per net", rule]
     out.append("Smallest margin of each net:")
     out.append(f"{'net':<8}{'layer':<11}{'density':>10}{'limit':>8}{'margin':>10}  unit")
-    for net, (rows, layer_results) in results.items():
+    for net, (rows, layer_results, _, _) in results.items():
         checked = [result for result in layer_results if result["worst"] is not None]
         if not checked:
             out.append(f"{net:<8}no segment judged")
@@ -479,33 +626,59 @@ def run(args, out):
     layers = {layer["name"]: layer for layer in stack}
     routing = [layer["name"] for layer in stack if layer["type"] == "ROUTING"]
     pairs = cut_layers(stack)
-    layout, shapes, cuts = read_shapes(args.shapes, nets)
+    lower_layer = {cut: min(pair, key=routing.index) for pair, cut in pairs.items()}
+    layout, shapes, cuts, macro_nets = read_shapes(args.shapes, nets)
+    run_power = read_run_power(args.signoff_report)
+    core_power = run_power["total"] - run_power["pads"]
 
     results = {}
+    missing = []
     for net in nets:
+        # The log gives three digits, so a power within 0.1 % is the run's
+        solver_power, volts = read_solver_power(args.ir_dir, net)
+        if abs(solver_power - core_power) > 1e-3 * core_power:
+            raise CheckError(f"the solver's power on {net}, {solver_power:.3g} mW, is not the run's "
+                             f"core power of {core_power:.3f} mW")
         path = os.path.join(args.ir_dir, f"{net}.current.csv")
         wires, vias, rows = read_currents(path, routing, pairs)
         for name in list(wires) + list(vias):
             if layers[name]["density"] is None:
                 raise CheckError(f"{name} carries current on {net} but has no DCCURRENTDENSITY")
+        rings = [box for (shape_net, _), boxes in shapes.items() if shape_net == net
+                 for box in boxes if box[4] == "ring"]
+        ring = (min(box[0] for box in rings), min(box[1] for box in rings),
+                max(box[2] for box in rings), max(box[3] for box in rings)) if rings else None
         layer_results = []
         for name, segments in wires.items():
             layer_results.append(check_wires(name, segments, shapes.get((net, name), []),
-                                             limit_of(layers[name])))
+                                             limit_of(layers[name]), ring))
         for name, segments in vias.items():
+            pins = ShapeBins([box for box in shapes.get((net, lower_layer[name]), [])
+                              if box[4] == "block"])
             layer_results.append(check_vias(name, segments, cuts.get((net, name), []),
-                                            limit_of(layers[name])))
-        results[net] = (rows, layer_results)
+                                            limit_of(layers[name]), pins))
+        results[net] = (rows, layer_results, solver_power, volts)
 
-    every = [result for _, layer_results in results.values() for result in layer_results]
+        # Each group must carry current, the macro groups only on a net with macros
+        reached = {group for result in layer_results for group in result["groups"]}
+        for group in GROUPS:
+            if group not in reached and (group not in MACRO_GROUPS or net in macro_nets):
+                missing.append(f"{net} {group}")
+
+    every = [result for net_results in results.values() for result in net_results[1]]
     over = sum(result["over"] for result in every)
     unmatched = sum(len(result["unmatched"]) for result in every)
+    unsorted = sum(len(result["unsorted"]) for result in every)
     failures = []
     if over:
         failures.append(f"{over} segment{'s' if over != 1 else ''} over the limit")
     if unmatched:
         failures.append(f"{unmatched} segment{'s' if unmatched != 1 else ''} without a layout shape")
-    write_report(out, args, layout, stack, results, time.time() - start)
+    if unsorted:
+        failures.append(f"{unsorted} segment{'s' if unsorted != 1 else ''} in no group")
+    if missing:
+        failures.append("no solver segment in " + ", ".join(missing))
+    write_report(out, args, layout, stack, results, run_power, time.time() - start)
     return failures
 
 
@@ -513,7 +686,8 @@ def main():
     parser = argparse.ArgumentParser(description="Supply grid electromigration check")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--shapes", required=True, help="supply shapes from supply_em_shapes.tcl")
-    parser.add_argument("--ir-dir", required=True, help="folder with the solver's NET.current.csv")
+    parser.add_argument("--ir-dir", required=True, help="folder with the solver's NET.current.csv and NET.log")
+    parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run")
     parser.add_argument("--nets", required=True, help="supply nets, space or comma separated")
     parser.add_argument("--report", help="report file")
     args = parser.parse_args()

@@ -5,11 +5,16 @@
 # Rows, coordinates in database units:
 #   layout  database read
 #   dbu     units per micron
+#   die     x0 y0 x1 y1
+#   core    x0 y0 x1 y1
+#   macro   instance master x0 y0 x1 y1
+#   term    instance pin net
 #   shape   net layer kind x0 y0 x1 y1
 #   via     net id lower upper cut_layer cuts
 #   cut     net id x0 y0 x1 y1
 # A shape's kind is its wire type, via, pin, or the master class of the
-# cell whose pin it is.
+# cell whose pin it is. A term row names the net of each supply pin of
+# a macro, whatever the net.
 
 foreach name {SHAPES_DB SHAPES_NETS SHAPES_OUT} {
     if {![info exists ::env($name)]} {
@@ -26,6 +31,32 @@ set block [ord::get_db_block]
 set out   [open $::env(SHAPES_OUT) w]
 puts $out "layout\t[file normalize $::env(SHAPES_DB)]"
 puts $out "dbu\t[$block getDbUnitsPerMicron]"
+
+# ------------------------------------------------------------------
+# Outlines and macro supply pins
+# ------------------------------------------------------------------
+
+foreach {kind box} [list die [$block getDieArea] core [$block getCoreArea]] {
+    puts $out [join [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+}
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    puts $out [join [list macro [$inst getName] [$master getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        puts $out [join [list term [$inst getName] [[$iterm getMTerm] getName] $net_name] \t]
+    }
+}
 
 set via_id 0
 foreach net_name [split $::env(SHAPES_NETS) ", "] {
