@@ -33,7 +33,7 @@ CTS_INPUTS       := $(FLOW_COMMON) $(BACKEND_PROCS) flow/lib/clock_spine.tcl flo
                     $(SDC_FILES) constraints/das_chip_shift.sdc $(BUILD_DIR)/3_place.odb
 GRT_INPUTS       := $(FLOW_COMMON) $(BACKEND_PROCS) flow/global_route.tcl $(SDC_FILES) $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS     := $(FLOW_COMMON) flow/detail_route.tcl $(SDC_FILES) $(BUILD_DIR)/5_1_grt.odb
-FINAL_INPUTS     := $(FLOW_COMMON) $(BACKEND_PROCS) flow/lib/clock_spine.tcl flow/lib/parasitics.tcl flow/final.tcl $(SDC_FILES) $(BUILD_DIR)/5_2_route.odb
+FINAL_INPUTS     := $(FLOW_COMMON) $(BACKEND_PROCS) flow/lib/clock_spine.tcl flow/lib/parasitics.tcl flow/final.tcl $(SDC_FILES) $(BUILD_DIR)/5_3_eco.odb
 GDS_INPUTS       := scripts/fill.py flow/backend.mk $(BUILD_DIR)/6_final.def $(LAYOUT_GDS)
 
 $(eval $(call stamp_rule,cts,$(CTS_INPUTS),$(STAGE_SETTINGS)))

@@ -282,13 +282,16 @@ set_wire_rc -clock -layer Metal5
 # 64, and their trees differ by a level. SRAMs are held a set lead
 # ahead of the registers, because their read path is the longest in
 # the design and their write pins need hold, and both gain from an
-# early clock. A lead of 0.15 ns behind the latest register left an
-# SRAM clock 0.10 ns after the engine register that launches its write
-# data at fast, and 0.031 ns of hold against the macro's 0.35 ns.
+# early clock. A lead of 0.15 ns left an SRAM clock 0.10 ns after the
+# engine register that launches its write data at fast, and 0.031 ns of
+# hold against the macro's 0.35 ns. With 0.30 ns the routed far-bank
+# capture registers still saw their SRAM's clock 0.24 ns after their
+# own at slow, and the read path missed by 0.12 ns. Only the write and
+# address setup lose by an early SRAM clock, and they have 5 ns.
 set balance_cell   sg13g2_buf_4
 set balance_step   0.12
 set balance_rounds 16
-set sram_lead      0.30
+set sram_lead      0.55
 
 proc clock_sinks {net} {
     set sinks {}

@@ -10,7 +10,7 @@ source $flow_dir/lib/clock_spine.tcl
 source $flow_dir/lib/parasitics.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_2_route.odb
+load_stage $build_dir/5_3_eco.odb
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------
