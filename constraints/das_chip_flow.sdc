@@ -24,18 +24,12 @@ source constraints/das_chip_common.tcl
 
 # The scan flops carry an unconditioned setup and hold check on SCD
 # beside the one that holds only while SCE is high, so case analysis
-# alone leaves the scan inputs timed at functional rates. A chain that
-# starts on a falling-edge flop then gets half an ADC cycle from its
-# scan-in pad. SCD is read only in shift, where its setup is met
-# against the shift-mode constraints, so its setup check is cut here.
-# Its hold check stays, as sign-off reads it in every mode: a scan-in
-# pad reaches its chain's first flop after the pad delay alone, while
-# that flop's clock arrives through the whole ADC tree. The scan flops
-# exist from the scan stage on, and the cut with them.
-set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
-if {[llength $scan_flops] > 0} {
-    set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "name == SCD"]
-}
+# alone leaves the scan inputs timed at functional rates, and sign-off
+# reads both checks in every mode. A chain that starts on a falling-edge
+# flop gets half an ADC cycle from its scan-in pad. Both checks stay in
+# the flow: with the setup check cut, hold repair put a 0.8 ns delay cell
+# on a scan-in pad net ahead of both its loads, and the chain's first
+# flop missed setup by 0.40 ns at sign-off.
 
 # ------------------------------------------------------------------
 # Forwarded clocks before the tree
