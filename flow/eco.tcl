@@ -15,12 +15,14 @@ file mkdir $reports_dir $build_dir/logs
 # Settings
 # ------------------------------------------------------------------
 
-# Repair works on extracted wiring, so the setup margin is narrow, and
-# slew and load keep a margin only for the estimated wires of the nets
-# that repair changes. Hold keeps more, because the new nets are timed
-# on estimated wires: on the first layout of this floorplan hold repair
-# reached 0.052 ns and the routed design read -0.036 ns.
-set setup_margin       0.05
+# Slew and load keep a margin only for the estimated wires of the nets
+# that repair changes. Setup and hold keep more, because the rerouted
+# nets come out worse than their estimate: on the first layout of this
+# floorplan hold repair reached 0.052 ns and the routed design read
+# -0.036 ns, and on the release layout a formatter FIFO path that read
+# 0.120 ns before the stage missed by 0.030 ns after it, behind two
+# buf_1 fanout buffers that a setup pass with this margin resizes.
+set setup_margin       0.15
 set hold_margin        0.15
 set drv_margin         10
 set repair_passes      10
@@ -625,6 +627,13 @@ repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes -verbos
 mend_hold_endpoints
 estimate_changed_nets
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin -verbose
+
+# Hold buffers and design repair take setup slack, so setup is repaired
+# once more, by sizing first, with the same margin
+if {[dict get [slack_figures $analysis_corners] setup_wns] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence $setup_sequence \
+        -max_passes $repair_passes -skip_last_gasp -verbose
+}
 
 # A changed net without parasitics would time as if it had no wire
 check_annotation
