@@ -56,6 +56,8 @@ set pending_db         5_3_eco_pending.odb
 set final_db           5_3_eco.odb
 
 set figure_keys        {setup_wns setup_tns hold_wns hold_tns slew cap fanout pad}
+set open_rounds        2
+set reroute_nets       {}
 set round_keys         {cells_added cells_resized cells_removed diodes_added nets_rerouted drc antenna route_s}
 
 # ------------------------------------------------------------------
@@ -327,7 +329,7 @@ proc finish_round {name} {
             dict incr figures cells_removed
         }
     }
-    set rewired {}
+    set rewired $::reroute_nets
     dict for {net_name pins} $nets_before {
         set net [$block findNet $net_name]
         if {$net eq "NULL" || [net_pins $net] ne $pins} {
@@ -532,6 +534,57 @@ proc mend_hold_endpoints {} {
 # Timing of one corner a session, because with both corners in one
 # session the forwarded clocks read up to 2.2 ns wrong. The session
 # extracts its database, so it never writes it.
+# Nets that the router left in pieces: their drivers reach only some of
+# their loads in the extraction
+proc write_open_nets {file_name} {
+    set block [ord::get_db_block]
+    tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found \d+ partially unannotated drivers} $annotation]} {
+        error "eco: unparsed parasitic annotation report"
+    }
+    set open_nets {}
+    set partial 0
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set partial 1
+        } elseif {[regexp {^Found } $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S+)$} $line match pin_name]} {
+            set pin_name [string map {\\ ""} $pin_name]
+            set split [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: driver $pin_name of a partly annotated net not found"
+            }
+            lappend open_nets [[[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet] getName]
+        }
+    }
+    set target [open $file_name w]
+    puts $target [join $open_nets "\n"]
+    close $target
+}
+
+proc read_open_nets {file_name} {
+    if {![file exists $file_name]} {
+        error "eco: open-net list $file_name missing"
+    }
+    set source [open $file_name]
+    set nets [lsearch -all -inline -not [split [read $source] "\n"] {}]
+    close $source
+    return $nets
+}
+
+# Routes the listed open nets again, in a session of their own as for
+# a fresh database, where the incremental router reconnected them
+proc open_session {} {
+    global reports_dir
+    load_routed $::env(ECO_DB) $::env(ECO_PARASITICS)
+    set ::reroute_nets [read_open_nets $::env(ECO_OPEN_NETS)]
+    puts "eco: [llength $::reroute_nets] open nets routed again: [join $::reroute_nets {, }]"
+    start_round
+    finish_round open
+}
+
 proc measure_session {} {
     global analysis_corners build_dir reports_dir
     set corner $::env(ECO_CORNER)
@@ -545,6 +598,7 @@ proc measure_session {} {
     read_corner_parasitics $build_dir/5_3_eco_$tag
 
     set base $reports_dir/5_3_eco_${tag}_$corner
+    write_open_nets $base.open_nets
     report_corner_slack $base.timing.rpt
     report_group_slack  $base.groups.rpt
     report_checks -path_delay max -group_path_count 5 > $base.setup.rpt
@@ -585,6 +639,7 @@ if {[info exists ::env(ECO_STEP)]} {
     switch -- $::env(ECO_STEP) {
         measure { measure_session }
         shift   { shift_session }
+        open    { open_session }
         default { error "eco: unknown step $::env(ECO_STEP)" }
     }
     exit
@@ -668,6 +723,32 @@ run_session shift 5_3_eco_shift_after \
     [list ECO_DB $pending_db ECO_PARASITICS 5_3_eco_after ECO_TAG after ECO_REPAIR 1]
 set shift_round [read_figures $reports_dir/5_3_eco_shift_round.fig $round_keys]
 
+# Open nets
+# The incremental router rips up nets that no change touched and can
+# leave a few clock nets in pieces (two of them on the second release
+# layout). Each one that the extraction finds is routed again, and the
+# design measured again, for a set number of rounds.
+set open_count 0
+for {set round 1} {1} {incr round} {
+    set open_nets [read_open_nets $reports_dir/5_3_eco_after_slow.open_nets]
+    if {[llength $open_nets] == 0} {
+        break
+    }
+    if {$round > $open_rounds} {
+        error "eco: [llength $open_nets] nets still open after $open_rounds rounds: [join $open_nets {, }]"
+    }
+    incr open_count [llength $open_nets]
+    run_session open 5_3_eco_open_$round [list ECO_DB $pending_db ECO_PARASITICS 5_3_eco_after \
+        ECO_OPEN_NETS $reports_dir/5_3_eco_after_slow.open_nets]
+    foreach corner $analysis_corners {
+        run_session measure 5_3_eco_after_$corner \
+            [list ECO_DB $pending_db ECO_TAG after ECO_CORNER $corner]
+    }
+    run_session shift 5_3_eco_shift_after \
+        [list ECO_DB $pending_db ECO_PARASITICS 5_3_eco_after ECO_TAG after ECO_REPAIR 1]
+    set shift_round [read_figures $reports_dir/5_3_eco_shift_round.fig $round_keys]
+}
+
 # ------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------
@@ -723,6 +804,7 @@ if {[llength $markers] == 0} {
 } else {
     set markers [tcl::mathop::+ {*}$markers]
 }
+puts $summary [format "%-30s %12s %12s" "open nets routed again" - $open_count]
 puts $summary [format "%-30s %12s %12s" "router markers" - $markers]
 puts $summary [format "%-30s %12s %12s" "antenna violations" $antenna_before [dict get $shift_round antenna]]
 puts $summary [format "%-30s %12s %12s" "repair and route (s)" - \
