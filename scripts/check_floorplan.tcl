@@ -331,9 +331,11 @@ proc scan_source {net} {
 
 # Scan-out pad reached from a chain's last register through the
 # multiplexer
+# The scan-out path crosses the output multiplexer and whatever repair
+# buffers and hold cells the flow put on it, up to 12 cells
 proc reaches_pad {net pad} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 6} {incr depth} {
+    for {set depth 0} {$depth < 12} {incr depth} {
         set next {}
         foreach current $frontier {
             foreach iterm [$current getITerms] {
