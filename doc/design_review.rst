@@ -25,8 +25,9 @@ ran in every bench run without firing. The first bench run and its fix are
 recorded in R01 (Bench on the first integrated RTL), and the mutant and
 coverage runs in R02 (Mutants and coverage). No layout, timing, clock-tree or
 power run had been recorded then. The layout, timing, clock-tree and power
-covers are now taken from the routed runs, R17 (routed layout and whole
-sign-off on the GDS) the latest of them.
+covers are now taken from the routed runs on the 53% outline, R21 (release
+1.0, a clean ``make signoff``, commit f531fd1) and R22 (the ECO stage rebuilt
+on R21's routing, commit 460eb27), the latest of them.
 
 The runs have found no further design fault. The ``reset_pin`` failure of the
 first bench run was a race in the testbench, and the mutant survivors of R02
@@ -114,10 +115,10 @@ run that covers each.
        seal-ring offset, bond pad and pad cell take 320 um before the core
        ring.
      - Serious
-     - The die is the core plus 710 um, about 2,910 um, fixed at RTL freeze
-       (specification, section 7.1).
+     - The die is the core plus 710 um, 3,021.12 um square for R17's routed
+       cells and SRAMs at 53% (specification, section 7.1).
      - Flow and CI floorplan check.
-     - Passed, R04 and CI: die = core + 710.76 um, every pad on its side, utilization 53.3%
+     - Passed, R21 (with the check of commit cd1afa8) and CI: die 3,021.12 um square inside the die-area goal, every pad on its side, routed utilization 53.7%
    * - R8
      - ``sg13g2_IOPadOut16mA`` allows 2.10 pF at the slow corner, so all 39
        outputs (40 with ``pulse_clk``) failed capacitance and slew into 10 pF.
@@ -127,7 +128,7 @@ run that covers each.
        load of the specification as the reason (specification, section 11).
      - Electrical check of the sign-off run with the output pads listed as
        macro pins.
-     - Passed, R17: the 40 listed pad pins are held to their tables, and every item of the electrical check passes
+     - Passed, R22: the 40 listed pad pins are held to their tables, and every item of the electrical check passes
    * - R9
      - The falling pad edge (0.68 to 0.94 ns) put the forwarded-clock dividers
        near 3.9 ns, and the rising estimate of 3.4 ns became 3.57 ns with the
@@ -137,7 +138,7 @@ run that covers each.
        early tap for the dividers, give about 2.65 ns rising and 3.0 ns
        falling (specification, section 8).
      - Clock insertion and skew script, every sink on its active edge.
-     - Passed, R17: insertion 2.401 ns and skew 0.426 ns from the pad, extracted, slow with derates
+     - Insertion passed, skew open, R21: insertion 2.754 ns against 3.5 ns, skew 0.798 ns against 0.6 ns from the pad, extracted, slow with derates (R17: 2.401 ns and 0.426 ns)
    * - R10
      - The 32-bit NCO step needs two SPI writes, and the ADC domain copied the
        settings at a pulse start without acknowledge, so a pulse could run on
@@ -164,7 +165,7 @@ run that covers each.
        exactly 12.77 ns (specification, section 10.1).
      - Timing reports of the sign-off run, a bus path showing 12.77 ns. RTL
        assertion that the bus registers change only in their enabled cycle.
-     - Assertion passed, R01. Relationship 12.77 ns in the early run. Passed, R17: bus setup slack 3.58 ns at slow and hold 2.50 ns at fast, func
+     - Assertion passed, R01. Relationship 12.77 ns in the early run. Passed, R22: bus setup slack 3.63 ns at slow, func, and every bus hold item passes
    * - R13
      - The SRAM read budget was given as 1.4 ns. Clock-to-output is 6.52 ns at
        a real clock slew and the scan-flop setup 0.33 ns, which leaves 1.1 ns.
@@ -172,7 +173,7 @@ run that covers each.
      - Restated, with every capture register within 50 um of its macro pins
        (specification, section 10.2).
      - Timing reports of the sign-off run, SRAM read paths.
-     - Passed, R17: worst SRAM read path 0.65 ns of setup slack at slow, routed and extracted
+     - Passed, R22: worst SRAM read path 0.129 ns of setup slack at slow (u_sram_c1_a2 into acc_far_word1[29]), routed and extracted, after the SRAM clock lead grew to 0.55 ns (R20)
    * - R14
      - Write data and address need 0.9 to 1.2 ns of hold at the macro, with
        no repair budgeted.
@@ -181,7 +182,7 @@ run that covers each.
        (specification, section 10.3).
      - Timing reports of the sign-off run, hold at both corners after the
        clock tree.
-     - Passed, R17: write data, addresses and controls meet hold in every mode, worst 0.031 ns at fast (state_write_word[17] into A_DIN[17] of u_sram_c1_s0) and 0.297 ns at slow
+     - Passed, R22: write data, addresses and controls meet hold in every mode, worst 0.085 ns at fast (state_addr0[0] into u_sram_c0_s1), where R17 left 0.031 ns
    * - S1
      - ``spi_cs_n`` may rise 18 ns after the last SCLK edge while the core uses
        the frame 17 to 25.5 ns after that edge. Chip select high resets the
@@ -243,4 +244,4 @@ run that covers each.
        RTL assertion that the gate registers change only in their enabled
        cycle. Bench check that the gates change 5 ns after ``pulse_clk``
        rises. Flow and CI floorplan check of the pin sides.
-     - Bench and assertion passed, R01. Gates timed against clk_pulse in R07, hold 3.04 ns at fast, no gate path among the setup misses. Open for the limits entry of clk_pulse
+     - Bench and assertion passed, R01. Gates timed against clk_pulse in R07, hold 3.04 ns at fast, no gate path among the setup misses. The limits now hold clk_pulse and the pulse_clk load, and R22's slack items pass with them

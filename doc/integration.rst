@@ -389,32 +389,30 @@ Setup / hold uncertainty                 1.20 ns / 0.05 ns
 7 Measured figures
 ==================
 
-The figures below were measured on the routed and filled layout of run R17
-(commit c84d21b) by its whole sign-off run and the project's checks, unless
-the source names another. Run R17 was made on the earlier floorplan, a
-2,966.28 um die around a 2,255.52 x 2,256.66 um core. Power is the power of
-the sustained workload, both channels streaming at 100 M bin updates/s, in
-func at the slow corner. The electromigration figures scale the currents of
-that workload by 1.25, and the worst segment of each net is a Metal1 rail.
+The figures below were measured on the routed and filled layouts of the
+release run R21 (commit f531fd1) and of run R22 (commit 460eb27, the ECO
+stage rebuilt on R21's routing), by their sign-off runs and the project's
+checks. Power is the power of the sustained workload, both channels
+streaming at 100 M bin updates/s, in func at the slow corner. The
+electromigration figures scale the currents of that workload by 1.25.
 
-===========================================  ========================  =======================  =========================
-Figure                                       Limit                     Run R17                  Source
-===========================================  ========================  =======================  =========================
-Workload power, func, slow                   none                      117.9 mW                 Sign-off power check
-Static IR drop, VDD                          1.6% (17.3 mV)            0.71% (7.67 mV)          Sign-off IR check
-Supply EM, worst VDD segment                 0.42 mA/um                0.3849 mA/um,            Supply EM check
-                                                                       margin 8.3%
-Supply EM, worst VSS segment                 0.42 mA/um                0.3545 mA/um,            Supply EM check
-                                                                       margin 15.6%
-Clock insertion from the core_clk pad        3.5 ns                    2.401 ns                 Clock insertion check
-Clock skew from the core_clk pad             0.6 ns                    0.426 ns                 Clock insertion check
-Worst setup slack, func, slow                0 ns                      0.317 ns                 Sign-off timing
-Worst recovery slack, func, slow             0 ns                      0.016 ns                 Sign-off timing
-Worst hold slack, fast (SRAM write data)     0 ns                      0.031 ns                 Sign-off timing
-Bus setup slack, slow / hold slack, fast     0 ns                      3.58 ns / 2.50 ns        Design review, case R12
-Scan chains                                  within 10% of equal       16 of 589 to 590 flops   Scan shift simulation
-Lockup latches                               none                      3                        Sign-off structure check
-===========================================  ========================  =======================  =========================
+===========================================  ========================  ===========================  =====
+Figure                                       Limit                     Measured                     Run
+===========================================  ========================  ===========================  =====
+Workload power, func, slow                   none                      118.5 mW                     R21
+Static IR drop, VDD, at 1 x power            1.6% (17.3 mV)            0.73% (7.87 mV)              R21
+Static IR drop, VDD, at 1.25 x power         2% (21.6 mV)              9.83 mV, margin 54.5%        R21
+Supply EM, worst VDD segment (Metal1 rail)   0.42 mA/um                0.2864 mA/um, margin 31.8%   R21
+Supply EM, worst VSS segment (Metal1 rail)   0.42 mA/um                0.3801 mA/um, margin 9.5%    R21
+Clock insertion from the core_clk pad        3.5 ns                    2.754 ns                     R21
+Clock skew from the core_clk pad             0.6 ns                    0.798 ns, open               R21
+Worst setup slack, slow (SRAM read path)     0 ns                      0.129 ns                     R22
+Worst recovery slack, func, slow             0 ns                      1.161 ns                     R22
+Worst hold slack, fast                       0 ns                      0.063 ns                     R22
+Bus setup slack, slow                        0 ns                      3.63 ns                      R22
+Scan chains                                  within 10% of equal       16 of 589 to 590 flops       R21
+Lockup latches                               none                      3                            R21
+===========================================  ========================  ===========================  =====
 
 The workload power is above the estimate of 80 to 100 mW in the
 specification, section 10.4, from which the grid was first sized. The IR and
@@ -451,8 +449,8 @@ Only a ``SIGNOFF PASS`` of the sign-off command counts as sign-off.
 9 Open items
 ============
 
-The design is not signed off. The whole sign-off run of R17 ends SIGNOFF OPEN
-on one item, and the other open items are listed with it below.
+The design is not signed off. The items that stay open after runs R21 and
+R22 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -461,31 +459,29 @@ on one item, and the other open items are listed with it below.
    * - Item
      - Figure and state
      - Kind
+   * - Open clock nets
+     - The ECO stage's incremental detailed route left clock nets that it
+       had not changed in pieces: 9 rib and balance nets in R21 and 2 in
+       R22. They fail the parasitics, routing and LVS checks. A reroute of
+       the nets that the extraction finds open mended both in a separate
+       session on R22's database, and the ECO stage now does that itself;
+       no whole run has been made with it yet.
+     - Layout
+   * - Clock skew from the pad
+     - The project's clock insertion check reads 0.798 ns of skew against
+       0.6 ns in R21 (insertion 2.754 ns against 3.5 ns). The registers
+       spread from 2.016 to 2.754 ns, and the SRAMs' deliberate clock lead
+       of 0.55 ns adds to it.
+     - Clock tree
    * - Routing check, top layer
      - The check counts 72 nets above TopMetal1, the 72 signal pad nets that
        the kit's bond pad joins to its I/O cell on TopMetal2 inside the pad
        ring. No routing of the project can avoid them. The project's routing
-       layer check stands in and passes in run R17, with all signal wires on
-       Metal2 to Metal5 and the clock trunk alone on TopMetal1.
+       layer check stands in and passes, with all signal wires on Metal2 to
+       Metal5 and the clock trunk alone on TopMetal1.
      - Fault of the check
    * - Simultaneous switching in the I/O ring
      - The 40 outputs of 16 mA share 3 IOVDD and 3 IOVSS pads, and their
        simultaneous switching is not analysed (specification, sections 6 and
        11).
      - Not analysed
-   * - clk_pulse in the limits
-     - The specification's limits list no ``clk_pulse``. The sign-off
-       configuration carries its 20 ns period and 3% setup uncertainty, and
-       the pulse gates are timed against it.
-     - Limits entry
-   * - Present floorplan
-     - No recorded run has yet routed and signed off the 3,021.12 um die of
-       section 1.2. The figures of section 7 come from run R17 on the
-       earlier floorplan.
-     - Run pending
-   * - Thin margins
-     - The recovery slack of the formatter's forwarded-clock register at
-       slow and the SRAM write-data hold slack at fast are thin (section 7).
-       The flow of run R17 had no post-route repair stage that could widen
-       them.
-     - Margin

@@ -33,4 +33,9 @@ R15    scan stitch, repair margins        sign-off      0.09      0         0.00
 R16    SRAM input drivers at buf_8        sign-off      0.11      0         -0.004     0         0      1,028,043   af4efd7
 R17    SRAM drivers before hold repair    sign-off      0.02      0         0.031      0         0      1,029,207   c84d21b
 R18    mutant survivors, better tests     RTL           -         -         -          -         -      -           4757e4e
+R19    outline at 53%, reset tree, ECO    ECO stage     -0.12     -0.32     -0.085     0         0      1,043,222   24fecda
+R20    SRAM clock lead, first ECO         partial       -0.40     -0.40     0.050      0         0      1,066,798   b2fe5c9
+R21    release 1.0, clean make signoff    sign-off      -0.03     -0.04     0.058      0         0      1,067,145   f531fd1
+R22    ECO setup margin, rib rule         sign-off      0.13      0         0.063      0         0      1,067,117   460eb27
+R23    ECO open-net reroute               partial       0.06      0         0.063      0         0      1,067,117   ccfd2ec
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========
