@@ -74,7 +74,13 @@ hold 0.085 ns at fast (R17 left 0.031 ns). Two clock nets stayed open::
 
    fail opens: 2 of 54122 signal nets open: clk_core_balance_net5446 (clk_core_balance5478/A on Metal1 at 1913.325 1339.800 um does not reach clk_core_balance5446/X), clk_core_rib_2_net5123 (clk_core_balance5319/A on Metal1 at 2271.405 1253.280 um does not reach clk_core_balance5313/A)
 
-They fail the parasitics items, the routing check's opens and Min_Area/Metal2
+With formatter 1's output and forwarded-clock registers in the south strip
+beside their pads, the worst out1 bus setup slack is 3.74 ns at slow (out1_d[4])
+and out0's 3.63 ns, where R17, with formatter 1 in the east strip, had 3.58 ns
+for the buses, and the worst port-register skew of the clocks check is
+0.262 ns in R23 against 0.295 ns in R17.
+
+The open nets fail the parasitics items, the routing check's opens and Min_Area/Metal2
 items and one LVS item. The routed database before the stage has no open,
 and no pin of either net changed in the stage. The incremental router had
 ripped them up with their neighbours.
@@ -97,7 +103,27 @@ again and no router marker. The sign-off checks of R23 are in section 6.
 6 Sign-off checks of R23
 ========================
 
-@@R23RESULT@@
+R23 is the layout of R21's routing with the ECO stage of commit ccfd2ec,
+built by ``make gds`` in a clean checkout with R21's stages copied, then
+``signoff run signoff/das_chip.toml --only
+routing,parasitics,slack,clocks,electrical,lvs -j 6``. Its results are
+listed below.
+
+==============  =======================================================
+Check           Result
+==============  =======================================================
+parasitics      pass, 3 of 3
+slack           pass, 57 of 57 (the flow's own worst setup 0.057 ns at
+                slow after the open-net round, hold 0.063 ns at fast)
+clocks          pass, 33 of 33 (port skew 0.262 ns)
+electrical      pass, 28 of 28
+routing         open, 5 of 6, only the top-layer item (pending, a fault
+                of the check); no open, no Min_Area marker
+LVS             pass, 24 of 24
+==============  =======================================================
+
+DRC, IR, power, the function checks, the goals and the project's own checks
+did not run on R23.
 
 7 Own checks and hand-off
 =========================
