@@ -112,7 +112,7 @@ placed database, and the floorplan check with its self-test.
 
 `make signoff` rebuilds every result from committed files: the layout from synthesis through
 the ECO stage to the filled GDS, the whole sign-off run, the project's own checks and the
-hand-off views. It takes about two hours at `NUM_THREADS=8 SIGNOFF_JOBS=14`, and
+hand-off views. It took 2 h 24 min in R21 at `NUM_THREADS=8 SIGNOFF_JOBS=14`, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures. Each
 stage can be run alone (`make place`, `make route`, `make eco`, `make gds`), and a stage reruns
 only when the content of its inputs changes. `build/` is a link to a folder outside the
