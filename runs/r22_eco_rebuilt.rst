@@ -49,22 +49,13 @@ Router markers, antennas        -                 0, 0
 4 Sign-off
 ==========
 
-The whole run's checks other than DRC ended as listed below. DRC, with the
-kit's extra rules, was still running when this record was written (it took
-5,378 s in R21), and the project's own checks and the hand-off views follow
-it in ``make signoff``, so they had not run either.
+The whole run ended after 5,068 s with::
 
-==============  =======================================================
-Check           Result
-==============  =======================================================
-Failed          parasitics (3 of 3 items), routing (opens, Min_Area
-                Metal2, top layer), LVS (23 of 24, the opens)
-Passed          design, size, bench, structure, antenna, placement,
-                grid, equiv, macros, electrical, slack (57 of 57),
-                corners, crossings, coverage, constrained, clocks,
-                exceptions, sdc, gatesim, power, mutants, IR, RTL
-Not finished    DRC, goals, faults, record
-==============  =======================================================
+   SIGNOFF FAIL das_chip (not signed off): 25 passed; failed: routing, drc, lvs, parasitics; not applicable: lock, frozen, rebuilt, levels, record
+
+Every failed item lies on the two open clock nets below, DRC included::
+
+   fail rule/M2.d: 2 of 'Min. Metal2 area (µm²) = 0.144' at (1914.72, 1368.36) in das_chip, (2119.68, 1305.78) in das_chip
 
 Slack passed 57 of 57 items. The worst setup endpoint is a far-bank read
 path (u_sram_c1_a2 into acc_far_word1[29], 0.129 ns at slow), the worst
@@ -128,5 +119,25 @@ did not run on R23.
 7 Own checks and hand-off
 =========================
 
-Not run: ``make signoff`` runs them after the sign-off run, which had not
-ended. R21's results for them stand in its record.
+The results of the project's own checks and of the hand-off in the same
+``make signoff`` are listed below.
+
+==============================  =============================================
+Check                           Result
+==============================  =============================================
+Scan shift simulation           pass, 16 chains, 718 shift cycles; self-test
+                                passes
+Reset simulation                pass; self-test passes
+Clock insertion and skew        fail: insertion 2.867 ns (limit 3.5), skew
+                                0.972 ns (limit 0.6); self-test passes
+Floorplan, placed and routed    fail on chain 11's scan-out depth, as in R21
+                                (the check of 460eb27, before cd1afa8)
+Route layers                    pass; self-test passes
+Supply EM at 1.25 x             pass, VDD margin 31.9%, VSS 9.6%
+IR report                       VDD 9.826 mV at 1.25 x, 54.5% margin to 2%;
+                                VSS 8.804 mV, 59.2%
+Hand-off views                  pass, 16 files; self-test passes
+==============================  =============================================
+
+The skew grew from R21's 0.798 ns, which the ribs' lost double-width rule
+and their rerouting may explain; it was not analysed further.

@@ -55,7 +55,7 @@ commits after the release treat. What is signed off and what stays open is liste
   stands in for it.
 
 Run R22 rebuilt the ECO stage on R21's routed database with the fixes that R21 called for
-(commits `689d41a` and `460eb27`): its slack check passes every item (worst setup 0.129 ns, hold 0.063 ns), 2 clock nets stay open, and its DRC was still running when this was written. The ECO stage now also reroutes the nets that its extraction finds open (commit `ccfd2ec`). Rebuilt so on the same routing (run R23), its extraction found no open net after one round, and `signoff run --only routing,parasitics,slack,clocks,electrical,lvs` on it passed parasitics (3 of 3), slack (57 of 57), clocks (33 of 33), electrical (28 of 28) and LVS (24 of 24), with routing open only on the top-layer item. DRC and the other groups did not run on R23, and no whole sign-off run has been made with this stage.
+(commits `689d41a` and `460eb27`): its slack check passes every item (worst setup 0.129 ns, hold 0.063 ns), 2 clock nets stay open, and the whole run ends SIGNOFF FAIL with 25 checks passed and routing, DRC (M2.d, 2 markers on the open nets' stubs), LVS and parasitics failed, every one of them on those two nets. The ECO stage now also reroutes the nets that its extraction finds open (commit `ccfd2ec`). Rebuilt so on the same routing (run R23), its extraction found no open net after one round, and `signoff run --only routing,parasitics,slack,clocks,electrical,lvs` on it passed parasitics (3 of 3), slack (57 of 57), clocks (33 of 33), electrical (28 of 28) and LVS (24 of 24), with routing open only on the top-layer item. DRC and the other groups did not run on R23, and no whole sign-off run has been made with this stage.
 
 ## 2 Status
 
@@ -76,16 +76,16 @@ The targets are listed below against the release run R21 (commit `f531fd1`), wit
 | Setup, all modes and corners | >= 0 | -0.030 ns (formatter 1 FIFO, slow) | 0.129 ns | closed in R22 |
 | Hold, all modes and corners | >= 0 | 0.058 ns | 0.063 ns | closed |
 | Clocks: port skew, clock-pin slew | pass | 33 of 33 | 33 of 33 | closed |
-| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.754 ns / 0.798 ns | not run | open (skew) |
+| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.754 ns / 0.798 ns | 2.867 ns / 0.972 ns | open (skew) |
 | Slew, capacitance, fanout | pass | 28 of 28 | 28 of 28 | closed |
 | Opens (routing, parasitics, LVS) | none | 9 clock nets open | 2 clock nets open (R23: none, LVS 24 of 24) | open |
-| Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off counts the kit's bond pads | not run | open (tool) |
-| Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV); 9.83 mV at 1.25x, 54.5% margin to 2% | pass | closed |
-| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | not run | closed |
-| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | running at landing | open |
+| Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off counts the kit's bond pads | own check pass | open (tool) |
+| Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV); 9.83 mV at 1.25x, 54.5% margin to 2% | pass; 9.83 mV at 1.25x | closed |
+| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, 31.9% / 9.6% | closed |
+| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | M2.d 2 on the open nets' stubs | open |
 | LVS | pass | 23 of 24 (opens) | 23 of 24 (2 opens) | open |
-| Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | not run | closed |
-| Four-state reset simulation (own check) | no unknown output | pass | not run | closed |
+| Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | pass | closed |
+| Four-state reset simulation (own check) | no unknown output | pass | pass | closed |
 
 ## 3 RTL freeze
 
