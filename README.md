@@ -92,7 +92,7 @@ The targets are listed below against the release run R21 (commit `f531fd1`), wit
 The RTL is frozen at commit `a5254ca`: `rtl/` and `design.json` are unchanged since, and no
 routed run or test has called for a change to it. The loop_ki_shift0 survivor of the mutant
 runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R21
-holds 1,067,100 um2 of standard cells and 1,801,229 um2 of SRAMs on a 5,336,793 um2 core.
+holds 1,067,145 um2 of standard cells and 1,801,229 um2 of SRAMs on a 5,336,793 um2 core.
 
 ## 4 Use
 
