@@ -68,6 +68,144 @@ foreach port {adc_clk spi_sclk} {
     }
 }
 
+# ------------------------------------------------------------------
+# Band split
+# ------------------------------------------------------------------
+
+# The SRAM rows block Metal1 to Metal4, so a leaf tree whose registers
+# lie in two of the free bands between the rows is routed round the end
+# of a row. The tree builder estimates such a net as a straight line,
+# and on the routed layout of the core clock the far-bank capture
+# registers of channel 1, behind their clock gate in the next band,
+# came 0.6 ns after the bulk of the registers. Each group of a leaf
+# net's registers that lies in another band than the net's driver, or
+# every group when the driver is in no band and the registers lie in
+# two or more, gets a band buffer at the group's centre, fed by a
+# buffer beside the driver that drives the long wire. The band buffer's
+# net is then built as a tree of its own inside the band. A point lies
+# in a band when it lies over an SRAM column; the gap between the
+# columns and the strips beside them are in no band.
+set band_cell      sg13g2_buf_16
+set band_min_sinks 4
+
+proc sram_bands {master} {
+    set columns {}
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend columns [list [$box xMin] [$box xMax]]
+        lappend rows [list [$box yMin] [$box yMax]]
+    }
+    return [list [lsort -unique $columns] [lsort -unique -integer -index 0 $rows]]
+}
+
+# The band of a point: the number of SRAM rows below it, or -1 outside
+# the SRAM columns
+proc band_of {bands x y} {
+    lassign $bands columns rows
+    set inside 0
+    foreach column $columns {
+        if {$x >= [lindex $column 0] && $x <= [lindex $column 1]} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        return -1
+    }
+    set band 0
+    foreach row $rows {
+        if {$y >= [lindex $row 1]} {
+            incr band
+        }
+    }
+    return $band
+}
+
+proc split_clock_bands {net_names bands cell min_sinks} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set master [[ord::get_db] findMaster $cell]
+    set new_nets {}
+    set count 0
+    foreach name $net_names {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        # A pad's position is taken at the core edge beside it
+        set box [[$driver getInst] getBBox]
+        set dx [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set dy [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        set driver_band [band_of $bands $dx $dy]
+        set groups [dict create]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![string match sg13g2_* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set ibox [[$iterm getInst] getBBox]
+            set x [expr {([$ibox xMin] + [$ibox xMax]) / 2}]
+            set y [expr {([$ibox yMin] + [$ibox yMax]) / 2}]
+            set band [band_of $bands $x $y]
+            if {$band >= 0} {
+                dict lappend groups $band [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+            }
+        }
+        if {$driver_band < 0 && [dict size $groups] < 2} {
+            continue
+        }
+        dict for {band members} $groups {
+            if {$band == $driver_band || [llength $members] < $min_sinks} {
+                continue
+            }
+            set x 0
+            set y 0
+            foreach member $members {
+                set x [expr {$x + [lindex $member 1]}]
+                set y [expr {$y + [lindex $member 2]}]
+            }
+            set x [expr {$x / [llength $members] / double($dbu)}]
+            set y [expr {$y / [llength $members] / double($dbu)}]
+            set buffer [insert_buffer -load_pins [lmap member $members {lindex $member 0}] -buffer_cell $cell \
+                -location [list $x $y] -buffer_name clk_band -net_name clk_band_net]
+            set band_inst [$block findInst [get_full_name $buffer]]
+            set band_net  [[$band_inst findITerm X] getNet]
+            $band_net setSigType CLOCK
+            lappend new_nets [$band_net getName]
+            set feed [insert_buffer -load_pins [list "[$band_inst getName]/A"] -buffer_cell $cell \
+                -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+                -buffer_name clk_band_feed -net_name clk_band_feed_net]
+            set feed_inst [$block findInst [get_full_name $feed]]
+            [[$feed_inst findITerm X] getNet] setSigType CLOCK
+            puts [format "band split: %s, %d registers from band %d to band %d at (%.1f, %.1f)" \
+                $name [llength $members] $driver_band $band $x $y]
+            incr count
+        }
+    }
+    puts "band split: $count groups"
+    return $new_nets
+}
+
+set bands [sram_bands $sram_master]
+set leaf_nets [concat $leaf_nets [split_clock_bands $leaf_nets $bands $band_cell $band_min_sinks]]
+
+# The tree builder moves a clock gate to the centre of its registers,
+# which put one over an SRAM and others 400 to 550 um from their enable
+# logic. The gates and the band buffers are held where they stand while
+# the trees are built.
+set held_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*gcp_* $master] || [string match clk_band* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend held_cells $inst
+    }
+}
+
 clock_tree_synthesis \
     -clk_nets                       [join $leaf_nets] \
     -buf_list                       $cts_buffers \
@@ -78,6 +216,10 @@ clock_tree_synthesis \
     -distance_between_buffers       $cts_buffer_step \
     -apply_ndr                      none \
     -repair_clock_nets
+
+foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # Double width and spacing on the ribs
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -284,14 +426,19 @@ set_wire_rc -clock -layer Metal5
 # the design and their write pins need hold, and both gain from an
 # early clock. A lead of 0.15 ns left an SRAM clock 0.10 ns after the
 # engine register that launches its write data at fast, and 0.031 ns of
-# hold against the macro's 0.35 ns. With 0.30 ns the routed far-bank
-# capture registers still saw their SRAM's clock 0.24 ns after their
-# own at slow, and the read path missed by 0.12 ns. Only the write and
-# address setup lose by an early SRAM clock, and they have 5 ns.
+# hold against the macro's 0.35 ns. With 0.30 ns, before the band
+# split, the routed far-bank capture registers saw their SRAM's clock
+# 0.24 ns after their own at slow and the read path missed by 0.12 ns;
+# a lead of 0.55 ns closed it, but the SRAMs then came 0.85 ns before
+# the latest register, over the 0.6 ns skew limit. With the band split
+# the lead is 0.30 ns again: at global route the far-bank read path
+# kept 0.08 ns at slow, and what it lacks after routing is left to the
+# ECO stage's setup repair. Only the write and address setup lose by an
+# early SRAM clock, and they have 5 ns.
 set balance_cell   sg13g2_buf_4
 set balance_step   0.12
 set balance_rounds 16
-set sram_lead      0.55
+set sram_lead      0.30
 
 proc clock_sinks {net} {
     set sinks {}
