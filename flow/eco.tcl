@@ -28,6 +28,16 @@ set drv_margin         10
 set repair_passes      10
 set setup_sequence     sizeup,swap,buffer,clone,split
 
+# A setup endpoint that repair leaves under the margin, with a data slew
+# above slow_data_slew at its pin, gets a buffer beside the driver of its
+# net. On the first layout of the band-split clock tree a bank-select
+# mux (sg13g2_mux2_2, the largest) drove 311 fF across two SRAM rows to
+# a far-bank capture register, at 1.0 ns of slew, which took 0.56 ns of
+# library setup time; repair_timing neither sized nor buffered it, and
+# the path missed by 0.012 ns at slow.
+set slow_data_slew     0.40
+set slow_data_cell     sg13g2_buf_8
+
 # Hold repair can leave a few endpoints (RSZ-0064). Each of them that
 # has room at setup gets a delay cell of its own.
 set hold_delay_cell    sg13g2_dlygate4sd1_1
@@ -496,6 +506,43 @@ proc check_annotation {} {
     }
 }
 
+# Buffers beside the drivers of slow data nets into setup endpoints
+# that repair left under the margin. The endpoints are named first,
+# since a slack query frees the path objects.
+proc buffer_slow_data_nets {margin slew_limit cell} {
+    set block [ord::get_db_block]
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        if {![$path is_latch_check]} {
+            lappend ends [get_full_name [$path pin]]
+        }
+    }
+    set nets [dict create]
+    foreach pin_name [lsort -unique $ends] {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1 || [get_property $pin slew_max] <= $slew_limit} {
+            continue
+        }
+        set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+            continue
+        }
+        dict set nets [$net getName] [list $driver [format %.3f [get_property $pin slew_max]] $pin_name]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {net_name entry} $nets {
+        lassign $entry driver slew pin_name
+        set box [[$driver getInst] getBBox]
+        insert_buffer -net $net_name -buffer_cell $cell \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name eco_slow_data -net_name eco_slow_data_net
+        puts "slow data nets: $net_name buffered at [[$driver getInst] getName], $slew ns at $pin_name"
+    }
+    puts "slow data nets: [dict size $nets] buffered"
+}
+
 # Delay cells ahead of the hold endpoints that repair left
 proc mend_hold_endpoints {} {
     global hold_delay_cell hold_delay_room hold_delay_rounds
@@ -669,6 +716,15 @@ set antenna_before [check_antennas]
 # them one corner at a time.
 set_false_path -setup -to [get_ports $forwarded_ports]
 set_false_path -hold  -to [get_ports $forwarded_ports]
+
+# A lockup latch that borrows time reads as a setup violation to
+# repair_timing, which cannot mend it and then repairs no endpoint
+# under the margin: in the first run on the band-split clock tree it
+# worked only on two lockup-latch D pins and left a far-bank read path
+# at 0.006 ns. Their D pins are left out of setup repair here; the path
+# through each latch is timed at the next flop, and the measure
+# sessions and sign-off time the latches as they are.
+set_false_path -setup -to [get_pins scan_lockup_*/D]
 report_corner_slack $reports_dir/5_3_eco_func_pre_repair_timing.rpt
 
 # The ribs' double-width rule is dropped before the round. The ECO's
@@ -702,6 +758,8 @@ if {[dict get [slack_figures $analysis_corners] setup_wns] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -sequence $setup_sequence \
         -max_passes $repair_passes -skip_last_gasp -verbose
 }
+buffer_slow_data_nets $setup_margin $slow_data_slew $slow_data_cell
+estimate_changed_nets
 
 # A changed net without parasitics would time as if it had no wire
 check_annotation
