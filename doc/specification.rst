@@ -881,6 +881,17 @@ The limit is 3.5 ns from the pad, with at most 0.6 ns skew. The pad falling
 edge is 0.55 ns slower, so the two forwarded-clock divider flops take an early
 tap near a rib driver and reach about 3.0 ns.
 
+The SRAM rows block Metal1 to Metal4, so a leaf net whose registers lie
+in two of the free bands between the rows would be routed round the end of a
+row, at two to three times its span (run R25). Before the leaf trees are
+built, each group of at least four registers that lies in another band than
+its net's driver gets a band buffer at the group's centre, fed by a buffer
+beside the driver, and is built as a tree of its own inside its band. The
+clock gates stay where placement put them while the trees are built. The
+subtrees below the taps and gates are then padded to within 0.12 ns of the
+latest, and the SRAM clock pins are held 0.30 ns ahead of it, for the read
+path and the write hold.
+
 The ADC and SPI clocks get their own local trees in the west and north
 strips. The ADC capture registers hang on a shallow branch next to the pads.
 The ``pulse_clk`` divider flop and the gate registers are driven from one
