@@ -389,28 +389,28 @@ Setup / hold uncertainty                 1.20 ns / 0.05 ns
 7 Measured figures
 ==================
 
-The figures below were measured on the routed and filled layouts of the
-release run R21 (commit f531fd1) and of run R22 (commit 460eb27, the ECO
-stage rebuilt on R21's routing), by their sign-off runs and the project's
-checks. Power is the power of the sustained workload, both channels
-streaming at 100 M bin updates/s, in func at the slow corner. The
-electromigration figures scale the currents of that workload by 1.25.
+The figures below were measured on the routed and filled layout of run R27
+(commit a35658a, the clock band split and the ECO stage's slow-data repair),
+by its sign-off run and the project's checks. Power is the power of the
+sustained workload, both channels streaming at 100 M bin updates/s, in func
+at the slow corner. The electromigration figures scale the currents of that
+workload by 1.25.
 
 ===========================================  ========================  ===========================  =====
 Figure                                       Limit                     Measured                     Run
 ===========================================  ========================  ===========================  =====
-Workload power, func, slow                   none                      118.5 mW                     R21
-Static IR drop, VDD, at 1 x power            1.6% (17.3 mV)            0.73% (7.87 mV)              R21
-Static IR drop, VDD, at 1.25 x power         2% (21.6 mV)              9.83 mV, margin 54.5%        R21
-Supply EM, worst VDD segment (Metal1 rail)   0.42 mA/um                0.2864 mA/um, margin 31.8%   R21
-Supply EM, worst VSS segment (Metal1 rail)   0.42 mA/um                0.3801 mA/um, margin 9.5%    R21
-Clock insertion from the core_clk pad        3.5 ns                    2.754 ns                     R21
-Clock skew from the core_clk pad             0.6 ns                    0.798 ns, open               R21
-Worst setup slack, slow (SRAM read path)     0 ns                      0.129 ns                     R22
-Worst recovery slack, func, slow             0 ns                      1.161 ns                     R22
-Worst hold slack, fast                       0 ns                      0.063 ns                     R22
-Bus setup slack, slow                        0 ns                      3.63 ns                      R22
-Scan chains                                  within 10% of equal       16 of 589 to 590 flops       R21
+Workload power, func, slow                   none                      118.2 mW                     R27
+Static IR drop, VDD, at 1 x power            1.6% (17.3 mV)            0.725% (7.83 mV)             R27
+Static IR drop, VDD, at 1.25 x power         2% (21.6 mV)              9.79 mV, margin 54.7%        R27
+Supply EM, worst VDD segment (Metal1 rail)   0.42 mA/um                0.2932 mA/um, margin 30.2%   R27
+Supply EM, worst VSS segment (Metal1 rail)   0.42 mA/um                0.3707 mA/um, margin 11.7%   R27
+Clock insertion from the core_clk pad        3.5 ns                    2.463 ns                     R27
+Clock skew from the core_clk pad             0.6 ns                    0.465 ns                     R27
+Worst setup slack, slow (SRAM read path)     0 ns                      0.210 ns                     R27
+Worst recovery slack, func, slow             0 ns                      0.925 ns                     R27
+Worst hold slack, fast                       0 ns                      0.054 ns                     R27
+Bus setup slack, slow                        0 ns                      3.26 ns                      R27
+Scan chains                                  within 10% of equal       16 of 589 to 590 flops       R27
 Lockup latches                               none                      3                            R21
 ===========================================  ========================  ===========================  =====
 
@@ -449,8 +449,8 @@ Only a ``SIGNOFF PASS`` of the sign-off command counts as sign-off.
 9 Open items
 ============
 
-The design is not signed off. The items that stay open after runs R21 and
-R22 are listed below.
+The design is not signed off. The items that stay open after run R27 are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -459,20 +459,18 @@ R22 are listed below.
    * - Item
      - Figure and state
      - Kind
-   * - Open clock nets
-     - The ECO stage's incremental detailed route left clock nets that it
-       had not changed in pieces: 9 rib and balance nets in R21 and 2 in
-       R22. They fail the parasitics, routing and LVS checks. A reroute of
-       the nets that the extraction finds open mended both in a separate
-       session on R22's database, and the ECO stage now does that itself;
-       no whole run has been made with it yet.
+   * - Far-bank capture registers
+     - Placement put the capture register of acc_far_word1[24] about 640 um
+       and two SRAM rows from its bank-select mux, against the 50 um of the
+       specification, section 10.2. The ECO stage buffers the mux output,
+       and the read path keeps 0.210 ns at slow; the placement itself is
+       unchanged.
      - Layout
-   * - Clock skew from the pad
-     - The project's clock insertion check reads 0.798 ns of skew against
-       0.6 ns in R21 (insertion 2.754 ns against 3.5 ns). The registers
-       spread from 2.016 to 2.754 ns, and the SRAMs' deliberate clock lead
-       of 0.55 ns adds to it.
-     - Clock tree
+   * - Clean rebuild of the latest flow
+     - R27 was built from R26's stages copied up to detailed routing; no
+       ``make signoff`` of commit a35658a from an empty build folder has
+       been run.
+     - Flow
    * - Routing check, top layer
      - The check counts 72 nets above TopMetal1, the 72 signal pad nets that
        the kit's bond pad joins to its I/O cell on TopMetal2 inside the pad

@@ -38,4 +38,8 @@ R20    SRAM clock lead, first ECO         partial       -0.40     -0.40     0.05
 R21    release 1.0, clean make signoff    sign-off      -0.03     -0.04     0.058      0         0      1,067,145   f531fd1
 R22    ECO setup margin, rib rule         sign-off      0.13      0         0.063      0         0      1,067,117   460eb27
 R23    ECO open-net reroute               partial       0.06      0         0.063      0         0      1,067,117   ccfd2ec
+R24    whole sign-off of R23's layout     sign-off      -         -         0.063      0         0      1,067,117   410c63f
+R25    clock band split trials            global route  -0.53     -         0.075      -         -      -           ceb5ee9
+R26    band split, whole run              sign-off      -0.01     -0.01     0.054      0         0      1,062,776   ceb5ee9
+R27    ECO slow-data repair, sign-off     sign-off      0.21      0         0.054      0         0      1,062,799   a35658a
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========

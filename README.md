@@ -13,10 +13,10 @@ PLL in one shared engine, and streams the 16-bit phase of each bin on two source
 
 ![Routed das_chip](runs/das_chip_route.png)
 
-The picture shows the routed layout of the release run R21 without its filler cells or signal
-wires: the SRAM columns (state banks left, accumulator banks right) with the gap between them,
-the engine band between the two channels' macro rows, the ADC domain on the west, formatter 0
-in the east strip and formatter 1's output registers in the south strip.
+The picture shows the routed layout of run R27 (commit `a35658a`) without its filler cells or
+signal wires: the SRAM columns (state banks left, accumulator banks right) with the gap between
+them, the engine band between the two channels' macro rows, the ADC domain on the west,
+formatter 0 in the east strip and formatter 1's output registers in the south strip.
 
 ## 1 Release 1.0
 
@@ -54,45 +54,60 @@ commits after the release treat. What is signed off and what stays open is liste
   that the kit's bond pad joins to its I/O cell on TopMetal2. The project's route-layers check
   stands in for it.
 
-Run R22 rebuilt the ECO stage on R21's routed database with the fixes that R21 called for
-(commits `689d41a` and `460eb27`): its slack check passes every item (worst setup 0.129 ns, hold 0.063 ns), 2 clock nets stay open, and the whole run ends SIGNOFF FAIL with 25 checks passed and routing, DRC (M2.d, 2 markers on the open nets' stubs), LVS and parasitics failed, every one of them on those two nets. The ECO stage now also reroutes the nets that its extraction finds open (commit `ccfd2ec`). Rebuilt so on the same routing (run R23), its extraction found no open net after one round, and `signoff run --only routing,parasitics,slack,clocks,electrical,lvs` on it passed parasitics (3 of 3), slack (57 of 57), clocks (33 of 33), electrical (28 of 28) and LVS (24 of 24), with routing open only on the top-layer item. DRC and the other groups did not run on R23, and no whole sign-off run has been made with this stage.
+Run R22 rebuilt the ECO stage on R21's routing and R23 added its reroute of open nets; run
+R24, the whole sign-off of that layout (commit `410c63f`), passed every item but the routing
+top-layer item, a fault of the check, and failed only the project's clock skew check (0.854 ns).
+Run R25 traced the skew to clock gates that the tree builder moved and to leaf nets routed
+round the SRAM rows, and commit `ceb5ee9` splits such nets by band. Its whole run R26 passed
+the skew (0.463 ns) and missed setup by 0.012 ns on one SRAM read path, which the ECO stage of
+commit `a35658a` mends.
+
+Run R27 (commit `a35658a`, R26's routing with that ECO stage, built from a copied build folder)
+ends `SIGNOFF OPEN das_chip (not signed off): 28 passed; open: routing`, the routing check's
+top-layer item alone, and every own check passes on the same layout. It is not signed off:
+only a `SIGNOFF PASS` is. No `make signoff` of `a35658a` from an empty build folder has been
+run.
 
 ## 2 Status
 
-The targets are listed below against the release run R21 (commit `f531fd1`), with R22 (commit
-`460eb27`) where it differs. Records of every run are in [runs/](runs/README.rst).
+The targets are listed below against the release run R21 (commit `f531fd1`) and the latest
+whole run R27 (commit `a35658a`). Records of every run are in [runs/](runs/README.rst).
 
-| Target | Limit | R21 (release) | R22 | State |
+| Target | Limit | R21 (release) | R27 | State |
 |---|---|---|---|---|
 | Bench, all eleven runs (RTL) | pass | 16 of 16 items | 16 of 16 | closed |
 | bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | 100.0 | closed |
-| Mutants, all / control | 85% / 70% | 86.7% / 85% | 86.7% / 85% | closed, four survivors listed (R18) |
-| Line / branch coverage | 90% / 90% | 98.7% / 98.0% | 98.7% / 98.0% | closed |
+| Mutants, all / control | 85% / 70% | 86.7% / 85% | pass | closed, four survivors listed (R18) |
+| Line / branch coverage | 90% / 90% | 98.7% / 98.0% | pass | closed |
 | Gate-level bench | pass | 22 of 22 | 22 of 22 | closed |
 | Equivalence, final netlist to synthesis and RTL | pass | 6 of 6 | 6 of 6 | closed |
 | Clock-domain crossings | listed and structured | 12 of 12 | 12 of 12 | closed |
 | Die area, square at 53% | 8,996,000 to 9,261,000 um2 | 9,127,166 um2 (3,021.12 um) | same | closed |
-| Core utilization, routed | 53% +- 1 | 53.7% (placed 51.5%) | 53.7% | closed |
-| Setup, all modes and corners | >= 0 | -0.030 ns (formatter 1 FIFO, slow) | 0.129 ns | closed in R22 |
-| Hold, all modes and corners | >= 0 | 0.058 ns | 0.063 ns | closed |
+| Core utilization, routed | 53% +- 1 | 53.7% (placed 51.5%) | 53.7% (placed 51.5%) | closed |
+| Setup, all modes and corners | >= 0 | -0.030 ns (formatter 1 FIFO, slow) | 0.210 ns (R26: -0.012 ns) | closed |
+| Hold, all modes and corners | >= 0 | 0.058 ns | 0.054 ns | closed |
 | Clocks: port skew, clock-pin slew | pass | 33 of 33 | 33 of 33 | closed |
-| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.754 ns / 0.798 ns | 2.867 ns / 0.972 ns | open (skew) |
+| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.754 ns / 0.798 ns | 2.463 ns / 0.465 ns | closed |
 | Slew, capacitance, fanout | pass | 28 of 28 | 28 of 28 | closed |
-| Opens (routing, parasitics, LVS) | none | 9 clock nets open | 2 clock nets open (R23: none, LVS 24 of 24) | open |
-| Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off counts the kit's bond pads | own check pass | open (tool) |
-| Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV); 9.83 mV at 1.25x, 54.5% margin to 2% | pass; 9.83 mV at 1.25x | closed |
-| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, 31.9% / 9.6% | closed |
-| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | M2.d 2 on the open nets' stubs | open |
-| LVS | pass | 23 of 24 (opens) | 23 of 24 (2 opens) | open |
-| Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | pass | closed |
+| Opens (routing, parasitics, LVS) | none | 9 clock nets open | none | closed |
+| Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off counts the kit's bond pads | own check pass; sign-off counts the kit's bond pads | open (tool) |
+| Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV) | 0.725% (VDD, 7.83 mV); 9.79 mV at 1.25x, 54.7% margin to 2% | closed |
+| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, VDD 30.2%, VSS 11.7% | closed |
+| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | pass | closed |
+| LVS | pass | 23 of 24 (opens) | 24 of 24 | closed |
+| Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | pass, 16 chains, 718 shift cycles | closed |
 | Four-state reset simulation (own check) | no unknown output | pass | pass | closed |
+
+The routing check's top-layer item counts the 72 signal pad nets that the kit's bond pad joins
+to its I/O cell on TopMetal2; it stays open in signoff/pending as a fault of the check, and the
+project's route-layers check stands in for it and passes.
 
 ## 3 RTL freeze
 
 The RTL is frozen at commit `a5254ca`: `rtl/` and `design.json` are unchanged since, and no
 routed run or test has called for a change to it. The loop_ki_shift0 survivor of the mutant
-runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R21
-holds 1,067,145 um2 of standard cells and 1,801,229 um2 of SRAMs on a 5,336,793 um2 core.
+runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R27
+holds 1,062,799 um2 of standard cells and 1,801,229 um2 of SRAMs on a 5,336,793 um2 core.
 
 ## 4 Use
 
