@@ -89,7 +89,8 @@ reset synchronisers ``u_rst_core_sys``, ``u_rst_core_dp``, ``u_rst_adc``,
 ``u_rst_xing_core`` and ``u_rst_xing_adc``.
 
 The estimates sum to about 32,600 instances, and the synthesized netlist has
-35,612 (section 1.3). Hold repair of the SRAM inputs adds about 900 delay
+38,899 standard cells, which the sign-off run reports as 38,971 synthesized
+cells (section 1.3). Hold repair of the SRAM inputs adds about 900 delay
 cells (section 10.3).
 
 1.3 Size
@@ -112,14 +113,29 @@ The design uses n = 10. The first synthesis, at 12 iterations and with
 buffers inserted by synthesis, came well above the target. The count was then
 measured at 12, 11 and 10 iterations with parallel-prefix adders and no
 buffering in synthesis, and 10 comes nearest to 32,000 within the allowed
-range. The two results are listed below.
+range. The generic ABC pass of the stock synthesis script was then left
+out, because its area rewriting folded the parallel-prefix adders back into
+ripple chains: the 32-bit NCO phase accumulator came out 37 gates deep
+(4.65 ns at the slow corner) and failed setup after routing, and mapping
+alone keeps it 17 gates deep (2.43 ns), for about 3,300 more cells and 1%
+more cell area. The results are listed below; the first two counts are
+standard cells without buffers and ties, and the third is the size item of
+the sign-off run.
 
-================================================  ==  ==============
-Synthesis                                         n   Standard cells
-================================================  ==  ==============
-First, with buffers inserted by synthesis         12  about 45,600
-Parallel-prefix adders, no synthesis buffering    10  35,612
-================================================  ==  ==============
+================================================  ==  ==============  ======
+Synthesis                                         n   Standard cells  Run
+================================================  ==  ==============  ======
+First, with buffers inserted by synthesis         12  about 45,600    R03
+Parallel-prefix adders, no synthesis buffering    10  35,612          R04
+Prefix adders kept, generic ABC pass left out     10  38,971          R27
+================================================  ==  ==============  ======
+
+The sign-off figure of 38,971 is the size item of run R27, and a run of the
+same RTL and synthesis script gives the same netlist. That netlist holds
+38,899 standard cells (20 buffers and two tie cells among them) and 90 pad
+cells; the sign-off figure exceeds the standard-cell count by 72, the number
+of signal pads. It is 1.22 times the planned 32,000, inside the sign-off
+bound of 1.5 times.
 
 The netlist at n = 10 holds about 9,400 flops. After n iterations the
 residual angle of either CORDIC is at most atan(2^-(n-1)). At n = 10 this is
@@ -776,8 +792,16 @@ Rows (y, um)       Orientation  Contents                            Pins face
 2,172 to 2,310     -            north strip
 =================  ===========  ==================================  =============
 
-Every read capture register sits within 50 um of the pins of its macro
-(section 10.2).
+Section 10.2 places every read capture register within 50 um of the pins of
+its macro. The routed layout does not meet this for the far banks: the
+capture register of ``acc_far_word1[24]``, on the binding SRAM read path
+from ``u_sram_c1_a2``, stands about 640 um from its bank-select multiplexer,
+which sits in the south channel beside the macro's pins, because the placer
+pulls it into the engine band. The path meets setup at the slow corner only
+through the buffer that the ECO stage puts beside the multiplexer (run R27:
+0.210 ns of slack, against -0.012 ns without the buffer in run R26). This
+stays a listed weakness until the placement of the far-bank capture
+registers is changed.
 
 The bands follow the cell area that each held in run R17 on the earlier
 2,255.5 x 2,256.7 um core, measured from its routed database and listed

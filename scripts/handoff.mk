@@ -14,6 +14,9 @@ HANDOFF_MODES    := func capture shift
 # this file is included, so the list must be set before the include.
 HANDOFF_REPORTS  ?=
 
+# Name of the sign-off run that the manifest records, such as R28
+HANDOFF_RUN      ?=
+
 HANDOFF_VIEWS    := $(HANDOFF_DIR)/das_chip.gds $(HANDOFF_DIR)/das_chip.lef \
                     $(HANDOFF_DIR)/das_chip.v $(HANDOFF_DIR)/das_chip.lvs.v \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/das_chip_$(corner).lib) \
@@ -72,7 +75,8 @@ $(HANDOFF_DIR)/das_chip_%.lib: $(HANDOFF_DIR)/das_chip_func.sdc $(HANDOFF_DIR)/d
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(BUILD_DIR)/6_final.def
 	@rm -rf $(HANDOFF_DIR)/reports
 	$(if $(HANDOFF_REPORTS),@mkdir -p $(HANDOFF_DIR)/reports && cp $(HANDOFF_REPORTS) $(HANDOFF_DIR)/reports/)
-	$(call run_stage,handoff_manifest,$(HANDOFF_CHECK) --dir $(HANDOFF_DIR) $(addprefix --report ,$(HANDOFF_REPORTS)))
+	$(call run_stage,handoff_manifest,$(HANDOFF_CHECK) --dir $(HANDOFF_DIR) $(addprefix --report ,$(HANDOFF_REPORTS)) \
+		$(if $(HANDOFF_RUN),--run $(HANDOFF_RUN)))
 
 # The checks must fail on copies of the folder with one LEF pin left
 # out, with the slow model and parasitics given as the fast ones, and

@@ -224,13 +224,14 @@ def commit_of(directory):
     return result.stdout.strip() if result.returncode == 0 else "no git checkout"
 
 
-def write_manifest(folder, rows, source, commit):
+def write_manifest(folder, rows, source, commit, run):
     width = max(len(name) for name, _, _, _ in rows)
     lines = [
         f"{DESIGN} hand-off views",
         "",
         f"Written {time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())} from {source}",
         f"by the hand-off scripts at commit {commit}.",
+        f"Sign-off run: {run if run else 'not named (set HANDOFF_RUN)'}.",
         "",
         f"{'File':<{width}}  {'Bytes':>11}  {'SHA-256':<64}  Holds",
     ]
@@ -248,6 +249,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--source", required=True)
     parser.add_argument("--report", action="append", default=[])
+    parser.add_argument("--run", default="", help="name of the sign-off run that the views belong to")
     args = parser.parse_args()
 
     folder = args.dir
@@ -326,7 +328,7 @@ def main():
     for name in sorted(holds):
         path = os.path.join(folder, name)
         rows.append((name, os.path.getsize(path), sha256(path), holds[name]))
-    write_manifest(folder, rows, os.path.abspath(args.source), commit_of(os.path.dirname(os.path.abspath(__file__))))
+    write_manifest(folder, rows, os.path.abspath(args.source), commit_of(os.path.dirname(os.path.abspath(__file__))), args.run)
     for corner in CORNERS:
         print(f"handoff: {corner} clock to output {delays[corner]:.3f} ns, capacitance unit {units[corner]:g} pF")
     print(f"handoff: PASS, {len(rows)} files in {folder}")
