@@ -389,9 +389,9 @@ Setup / hold uncertainty                 1.20 ns / 0.05 ns
 7 Measured figures
 ==================
 
-The figures below were measured on the routed and filled layout of run R27
-(commit a35658a, the clock band split and the ECO stage's slow-data repair),
-by its sign-off run and the project's checks. Power is the power of the
+The figures below were measured on the routed and filled layout of run R28,
+release 1.1 (commit 095521b, built by ``make signoff`` from an empty build
+folder), by its sign-off run and the project's checks. Power is the power of the
 sustained workload, both channels streaming at 100 M bin updates/s, in func
 at the slow corner. The electromigration figures scale the currents of that
 workload by 1.25.
@@ -399,18 +399,18 @@ workload by 1.25.
 ===========================================  ========================  ===========================  =====
 Figure                                       Limit                     Measured                     Run
 ===========================================  ========================  ===========================  =====
-Workload power, func, slow                   none                      118.2 mW                     R27
-Static IR drop, VDD, at 1 x power            1.6% (17.3 mV)            0.725% (7.83 mV)             R27
-Static IR drop, VDD, at 1.25 x power         2% (21.6 mV)              9.79 mV, margin 54.7%        R27
-Supply EM, worst VDD segment (Metal1 rail)   0.42 mA/um                0.2932 mA/um, margin 30.2%   R27
-Supply EM, worst VSS segment (Metal1 rail)   0.42 mA/um                0.3707 mA/um, margin 11.7%   R27
-Clock insertion from the core_clk pad        3.5 ns                    2.463 ns                     R27
-Clock skew from the core_clk pad             0.6 ns                    0.465 ns                     R27
-Worst setup slack, slow (SRAM read path)     0 ns                      0.210 ns                     R27
-Worst recovery slack, func, slow             0 ns                      0.925 ns                     R27
-Worst hold slack, fast                       0 ns                      0.054 ns                     R27
-Bus setup slack, slow                        0 ns                      3.26 ns                      R27
-Scan chains                                  within 10% of equal       16 of 589 to 590 flops       R27
+Workload power, func, slow                   none                      118.2 mW                     R28
+Static IR drop, VDD, at 1 x power            1.6% (17.3 mV)            0.725% (7.83 mV)             R28
+Static IR drop, VDD, at 1.25 x power         2% (21.6 mV)              9.79 mV, margin 54.7%        R28
+Supply EM, worst VDD segment (Metal1 rail)   0.42 mA/um                0.2932 mA/um, margin 30.2%   R28
+Supply EM, worst VSS segment (Metal1 rail)   0.42 mA/um                0.3707 mA/um, margin 11.7%   R28
+Clock insertion from the core_clk pad        3.5 ns                    2.463 ns                     R28
+Clock skew from the core_clk pad             0.6 ns                    0.465 ns                     R28
+Worst setup slack, slow (SRAM read path)     0 ns                      0.210 ns                     R28
+Worst recovery slack, func, slow             0 ns                      0.925 ns                     R28
+Worst hold slack, fast                       0 ns                      0.054 ns                     R28
+Bus setup slack, slow                        0 ns                      3.26 ns                      R28
+Scan chains                                  within 10% of equal       16 of 589 to 590 flops       R28
 Lockup latches                               none                      3                            R21
 ===========================================  ========================  ===========================  =====
 
@@ -449,8 +449,8 @@ Only a ``SIGNOFF PASS`` of the sign-off command counts as sign-off.
 9 Open items
 ============
 
-The design is not signed off. The items that stay open after run R27 are
-listed below.
+The design is not signed off. The items that stay open after run R28,
+release 1.1, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -459,18 +459,16 @@ listed below.
    * - Item
      - Figure and state
      - Kind
-   * - Far-bank capture registers
-     - Placement put the capture register of acc_far_word1[24] about 640 um
-       and two SRAM rows from its bank-select mux, against the 50 um of the
-       specification, section 10.2. The ECO stage buffers the mux output,
-       and the read path keeps 0.210 ns at slow; the placement itself is
-       unchanged.
+   * - SRAM read capture registers
+     - 315 of the 512 capture registers stand more than the 50 um of the
+       specification, section 10.2, from their macro pins, the worst
+       (acc_far_word1[24]) 706 um and about 640 um from its bank-select
+       mux. The ECO stage buffers that mux output, and the read path keeps
+       0.210 ns at slow; the placement itself is unchanged.
      - Layout
-   * - Clean rebuild of the latest flow
-     - R27 was built from R26's stages copied up to detailed routing; no
-       ``make signoff`` of commit a35658a from an empty build folder has
-       been run.
-     - Flow
+   * - Spare cells
+     - The layout has no spare cells, so a later fix needs new base layers.
+     - Layout
    * - Routing check, top layer
      - The check counts 72 nets above TopMetal1, the 72 signal pad nets that
        the kit's bond pad joins to its I/O cell on TopMetal2 inside the pad

@@ -127,15 +127,16 @@ Synthesis                                         n   Standard cells  Run
 ================================================  ==  ==============  ======
 First, with buffers inserted by synthesis         12  about 45,600    R03
 Parallel-prefix adders, no synthesis buffering    10  35,612          R04
-Prefix adders kept, generic ABC pass left out     10  38,971          R27
+Prefix adders kept, generic ABC pass left out     10  38,971          R28
 ================================================  ==  ==============  ======
 
-The sign-off figure of 38,971 is the size item of run R27, and a run of the
-same RTL and synthesis script gives the same netlist. That netlist holds
-38,899 standard cells (20 buffers and two tie cells among them) and 90 pad
-cells; the sign-off figure exceeds the standard-cell count by 72, the number
-of signal pads. It is 1.22 times the planned 32,000, inside the sign-off
-bound of 1.5 times.
+The sign-off figure of 38,971 is the size item of run R28, release 1.1, and
+of run R27 before it. The netlist holds 38,899 standard cells (20 buffers and
+two tie cells among them) and 90 pad cells, and the sign-off figure exceeds
+the standard-cell count by 72, the number of signal pads. The same run
+reports 38,877 logic cells, which leave out the buffers and ties as the R04
+count did, so the growth from R04 is 3,265 cells. The sign-off figure is 1.22
+times the planned 32,000, inside the sign-off bound of 1.5 times.
 
 The netlist at n = 10 holds about 9,400 flops. After n iterations the
 residual angle of either CORDIC is at most atan(2^-(n-1)). At n = 10 this is

@@ -42,4 +42,5 @@ R24    whole sign-off of R23's layout     sign-off      -         -         0.06
 R25    clock band split trials            global route  -0.53     -         0.075      -         -      -           ceb5ee9
 R26    band split, whole run              sign-off      -0.01     -0.01     0.054      0         0      1,062,776   ceb5ee9
 R27    ECO slow-data repair, sign-off     sign-off      0.21      0         0.054      0         0      1,062,799   a35658a
+R28    release 1.1, clean make signoff    sign-off      0.21      0         0.054      0         0      1,062,799   095521b
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========

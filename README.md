@@ -13,19 +13,56 @@ PLL in one shared engine, and streams the 16-bit phase of each bin on two source
 
 ![Routed das_chip](runs/das_chip_route.png)
 
-The picture shows the routed layout of run R27 (commit `a35658a`) without its filler cells or
-signal wires: the SRAM columns (state banks left, accumulator banks right) with the gap between
-them, the engine band between the two channels' macro rows, the ADC domain on the west,
-formatter 0 in the east strip and formatter 1's output registers in the south strip.
+The picture shows the routed layout of run R28, release 1.1 (commit `095521b`), without its
+filler cells or signal wires: the SRAM columns (state banks left, accumulator banks right) with
+the gap between them, the engine band between the two channels' macro rows, the ADC domain on
+the west, formatter 0 in the east strip and formatter 1's output registers in the south strip.
 
-## 1 Release 1.0
+## 1 Releases
+
+### 1.1 Release 1.1
+
+Release 1.1 is commit `095521b`, built once by `make signoff NUM_THREADS=8 SIGNOFF_JOBS=14`
+in the project's usual place with `build/` linked to an empty folder (run R28,
+[runs/r28_release_1_1.rst](runs/r28_release_1_1.rst)), in 11,700 s. It is not signed off,
+because only a `SIGNOFF PASS` is. Its whole sign-off run ends
+`SIGNOFF OPEN das_chip (not signed off): 30 passed; open: routing; not applicable: frozen,
+rebuilt, levels`, with the lock and record items passed, and every own check and the hand-off
+pass on the same layout. `signoff run signoff/das_chip.toml --release` on the same build ends
+`SIGNOFF FAIL das_chip (not signed off): 30 passed; failed: routing; not applicable: frozen,
+rebuilt, levels` in 2,091 s, the same items with the same results, since under `--release`
+nothing may be open and the pending top-layer item counts as failed. What is signed off and
+what stays open is listed below.
+
+* Passed in R28: every item of the sign-off run but the routing top-layer item, among them the
+  bench (16 of 16), coverage (98.7% lines, 98.0% branches), mutants (86.7% and 85%), gate-level
+  simulation (22 of 22), equivalence (6 of 6), crossings (12 of 12), slack (57 of 57: setup
+  0.210 ns at slow, hold 0.054 ns at fast), electrical (28 of 28), clocks (33 of 33), DRC with
+  density, LVS (24 of 24), IR (VDD 0.725%), power (118.2 mW) and the goals (die area
+  9,127,166 um2, 100 bin updates per us). The own checks: scan shift (16 chains, 718 cycles),
+  reset, clock insertion 2.463 ns and skew 0.465 ns, floorplan (routed utilization 53.7%),
+  route layers, supply EM (margins 30.2% and 11.7%), IR report and the hand-off (16 files).
+* Open, a fault of the check: the routing check's top-layer item counts the 72 signal pad nets
+  that the kit's bond pad joins to its I/O cell on TopMetal2. The project's route-layers check
+  stands in for it and passes (signoff/pending).
+* Open, a weakness of the placement: 315 of the 512 SRAM read capture registers stand more than
+  the 50 um of specification section 10.2 from their macro pins, the worst (acc_far_word1[24])
+  706 um, about 640 um from its bank-select multiplexer. That read path meets setup only through
+  the ECO stage's buffer (0.006 ns after routing, 0.210 ns after the stage).
+* Open: the layout has no spare cells, so no later fix can be made in metal alone.
+
+R28 builds the layout of run R27 (commit `a35658a`, R26's routing with the ECO stage's
+slow-data repair, built from a copied folder): `095521b` changes only documents and the
+hand-off manifest, and the ECO stage's summary and every sign-off figure of R28 equal R27's.
+
+### 1.2 Release 1.0
 
 Release 1.0 is commit `f531fd1`, built once by `make signoff` from a clean checkout into an
-empty build folder (run R21, [runs/r21_release.rst](runs/r21_release.rst)). It is not signed
-off. Its whole sign-off run ends SIGNOFF FAIL with 24 checks passed and routing, DRC, LVS, parasitics and slack failed, and `signoff run signoff/das_chip.toml
+empty build folder (run R21, [runs/r21_release.rst](runs/r21_release.rst)). It did not close.
+Its whole sign-off run ends SIGNOFF FAIL with 24 checks passed and routing, DRC, LVS, parasitics and slack failed, and `signoff run signoff/das_chip.toml
 --release` on the same build ends SIGNOFF FAIL with 25 checks passed and routing, LVS,
 parasitics, slack and record failed. Both trace to two causes in the ECO stage, which the
-commits after the release treat. What is signed off and what stays open is listed below.
+commits after the release treat. What it passed and what stayed open is listed below.
 
 * Passed in R21: the bench (16 of 16), coverage (98.7% lines, 98.0% branches), mutants (86.7%
   and 85%), gate-level simulation (22 of 22), equivalence (6 of 6), crossings (12 of 12),
@@ -62,18 +99,12 @@ round the SRAM rows, and commit `ceb5ee9` splits such nets by band. Its whole ru
 the skew (0.463 ns) and missed setup by 0.012 ns on one SRAM read path, which the ECO stage of
 commit `a35658a` mends.
 
-Run R27 (commit `a35658a`, R26's routing with that ECO stage, built from a copied build folder)
-ends `SIGNOFF OPEN das_chip (not signed off): 28 passed; open: routing`, the routing check's
-top-layer item alone, and every own check passes on the same layout. It is not signed off:
-only a `SIGNOFF PASS` is. No `make signoff` of `a35658a` from an empty build folder has been
-run.
-
 ## 2 Status
 
-The targets are listed below against the release run R21 (commit `f531fd1`) and the latest
-whole run R27 (commit `a35658a`). Records of every run are in [runs/](runs/README.rst).
+The targets are listed below against release 1.0 (run R21, commit `f531fd1`) and release 1.1
+(run R28, commit `095521b`). Records of every run are in [runs/](runs/README.rst).
 
-| Target | Limit | R21 (release) | R27 | State |
+| Target | Limit | R21 (release 1.0) | R28 (release 1.1) | State |
 |---|---|---|---|---|
 | Bench, all eleven runs (RTL) | pass | 16 of 16 items | 16 of 16 | closed |
 | bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | 100.0 | closed |
@@ -97,6 +128,8 @@ whole run R27 (commit `a35658a`). Records of every run are in [runs/](runs/READM
 | LVS | pass | 23 of 24 (opens) | 24 of 24 | closed |
 | Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | pass, 16 chains, 718 shift cycles | closed |
 | Four-state reset simulation (own check) | no unknown output | pass | pass | closed |
+| SRAM read capture register to its macro pins (specification section 10.2) | 50 um | not measured | 315 of 512 past, worst 706 um | open |
+| Spare cells for metal-only changes | in every band with logic | none | none | open |
 
 The routing check's top-layer item counts the 72 signal pad nets that the kit's bond pad joins
 to its I/O cell on TopMetal2; it stays open in signoff/pending as a fault of the check, and the
@@ -106,7 +139,7 @@ project's route-layers check stands in for it and passes.
 
 The RTL is frozen at commit `a5254ca`: `rtl/` and `design.json` are unchanged since, and no
 routed run or test has called for a change to it. The loop_ki_shift0 survivor of the mutant
-runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R27
+runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R28
 holds 1,062,799 um2 of standard cells and 1,801,229 um2 of SRAMs on a 5,336,793 um2 core.
 
 ## 4 Use
@@ -127,7 +160,8 @@ placed database, and the floorplan check with its self-test.
 
 `make signoff` rebuilds every result from committed files: the layout from synthesis through
 the ECO stage to the filled GDS, the whole sign-off run, the project's own checks and the
-hand-off views. It took 2 h 24 min in R21 at `NUM_THREADS=8 SIGNOFF_JOBS=14`, and
+hand-off views. It took 2 h 24 min in R21 and 3 h 15 min in R28 (beside another run) at
+`NUM_THREADS=8 SIGNOFF_JOBS=14`, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures. Each
 stage can be run alone (`make place`, `make route`, `make eco`, `make gds`), and a stage reruns
 only when the content of its inputs changes. `build/` is a link to a folder outside the
@@ -158,7 +192,9 @@ faster than the slow one, and an empty view. The folder holds the files listed b
 | das_chip.slow.spef, das_chip.typ.spef, das_chip.fast.spef | routed parasitics, capacitance scaled by 1.12 at slow and 0.88 at fast |
 | das_chip_func.sdc, das_chip_capture.sdc, das_chip_shift.sdc | each mode's constraints as the final stage applies them |
 | reports/ | IR drop report with the VDD drop map, supply EM report |
-| README.txt | every file with its size, SHA-256 and contents |
+| README.txt | every file with its size, SHA-256 and contents, the commit of the hand-off scripts and the sign-off run (`make handoff HANDOFF_RUN=R28`) |
+
+In release 1.1 the manifest names commit `095521b` and run R28.
 
 ## 6 Layout of the repository
 
