@@ -41,7 +41,7 @@ SYNTH_INPUTS     := flow/config.tcl flow/synth.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl $(SDC_FILES) $(BUILD_DIR)/1_synth.v
 SCAN_INPUTS      := $(FLOW_COMMON) flow/scan.tcl $(SDC_FILES) $(BUILD_DIR)/2_1_floorplan.odb
 PDN_INPUTS       := $(FLOW_COMMON) flow/pdn.tcl $(SDC_FILES) $(BUILD_DIR)/2_2_scan.odb
-GP_INPUTS        := $(FLOW_COMMON) flow/lib/scan_chains.tcl flow/lib/ties.tcl flow/global_place.tcl \
+GP_INPUTS        := $(FLOW_COMMON) flow/lib/scan_chains.tcl flow/lib/ties.tcl flow/lib/capture.tcl flow/lib/spares.tcl flow/global_place.tcl \
                     $(SDC_FILES) $(BUILD_DIR)/2_3_pdn.odb
 PLACE_INPUTS     := $(FLOW_COMMON) flow/place.tcl $(SDC_FILES) $(BUILD_DIR)/3_1_place_gp.odb
 
@@ -137,8 +137,10 @@ check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 		2>&1 | tee $(REPORT_DIR)/$(CHECK_STAGE)_check_floorplan.rpt
 
-# The check must fail on a placement with one SRAM rotated, and on one
-# whose die is cut to the earlier 2,966 um outline
+# The check must fail on a placement with one SRAM rotated, on one
+# whose die is cut to the earlier 2,966 um outline, on one with a
+# far-bank capture register moved 300 um from its SRAM pins, and on one
+# without the south channel's spare cells
 define floorplan_bad_case
 	@CHECK_DB=$(CHECK_DB) BAD_DB=$(SELFTEST_DIR)/$(1).odb \
 		$(OPENROAD) -no_init -exit scripts/$(2).tcl > $(SELFTEST_DIR)/$(1).log 2>&1
@@ -157,6 +159,8 @@ check-floorplan-selftest: $(CHECK_DB)
 	@mkdir -p $(SELFTEST_DIR)
 	$(call floorplan_bad_case,rotated_macro,rotate_macro,orientation)
 	$(call floorplan_bad_case,small_die,shrink_die,outside the window)
+	$(call floorplan_bad_case,far_capture,move_capture_register,from its SRAM pin)
+	$(call floorplan_bad_case,no_spares,remove_spares,and no spare cell)
 
 # The routed design against the same targets, with its utilisation held
 # to the target within one point beside the placed figure

@@ -31,7 +31,7 @@ export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corn
 BACKEND_PROCS    := flow/backend_procs.tcl
 CTS_INPUTS       := $(FLOW_COMMON) $(BACKEND_PROCS) flow/lib/clock_spine.tcl flow/clock_trunk.tcl flow/cts.tcl flow/shift_hold.tcl \
                     $(SDC_FILES) constraints/das_chip_shift.sdc $(BUILD_DIR)/3_place.odb
-GRT_INPUTS       := $(FLOW_COMMON) $(BACKEND_PROCS) flow/global_route.tcl $(SDC_FILES) $(BUILD_DIR)/4_cts.odb
+GRT_INPUTS       := $(FLOW_COMMON) $(BACKEND_PROCS) flow/lib/sram_read.tcl flow/global_route.tcl $(SDC_FILES) $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS     := $(FLOW_COMMON) flow/detail_route.tcl $(SDC_FILES) $(BUILD_DIR)/5_1_grt.odb
 FINAL_INPUTS     := $(FLOW_COMMON) $(BACKEND_PROCS) flow/lib/clock_spine.tcl flow/lib/parasitics.tcl flow/final.tcl $(SDC_FILES) $(BUILD_DIR)/5_3_eco.odb
 GDS_INPUTS       := scripts/fill.py flow/backend.mk $(BUILD_DIR)/6_final.def $(LAYOUT_GDS)

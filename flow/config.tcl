@@ -269,6 +269,14 @@ set place_pad_sites     1
 # since the FIFO's inputs come from the engine band. Each block stands
 # clear of the macro halo by the gap.
 set formatter_strip_gap     5.0
+
+# SRAM read capture registers stand at their pins' x, far-bank ones in
+# the channel's middle rows. A near-bank register keeps one row free
+# beyond the halo for the hold cells of the write data. The floorplan
+# check holds every capture register within the distance of
+# specification section 10.2 of each pin it captures from.
+set capture_near_rows       1
+set capture_distance_limit  50.0
 set formatter_east_span     {330.0 700.0}
 set formatter_east_members  {*}
 set formatter_south_span    {1030.0 1190.0}
@@ -294,6 +302,51 @@ set scan_out_pads     {out0_d_0 out0_d_1 out0_d_2 out0_d_3 out0_d_4 out0_d_5 out
 set scan_enable_pad   scan_en
 set lockup_master     sg13g2_dllrq_1
 set scan_band_height  40.0
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Free bands of the floorplan from south to north, between and beside
+# the SRAM rows. A space between two rows too low for a cell row beside
+# both halos belongs to the rows.
+set floorplan_bands      {south_strip south_channel engine_band north_channel north_strip}
+
+# Every register has a spare group within spare_reach. Groups are
+# chosen from candidate sites on a grid of spare_site_pitch with the
+# shorter spare_cover radius, which leaves room for the group's own
+# extent and for legalisation.
+set spare_reach          150.0
+set spare_cover          140.0
+set spare_site_pitch     15.0
+set spare_group_width    30.0
+
+# Sites stand this far clear of every blockage. Legalisation still
+# pushed one spare of the test placement into a soft blockage of the
+# gap, against two with no margin.
+set spare_keepout_margin 5.0
+
+# One set per group, and one more for each spare_set_registers
+# registers that the group serves, up to spare_max_sets. Each group
+# also gets one flop per clock domain with registers in reach.
+set spare_set {
+    sg13g2_inv_1     1
+    sg13g2_nand2_1   1
+    sg13g2_nor2_1    1
+    sg13g2_a21oi_1   1
+    sg13g2_xor2_1    1
+    sg13g2_mux2_1    1
+    sg13g2_buf_2     1
+}
+set spare_flop           sg13g2_sdfrbpq_1
+set spare_set_registers  300
+set spare_max_sets       2
+
+# The gap between the SRAM columns is soft-blocked beside the rows and
+# takes no group. The check reports the cells that legalisation puts
+# there and does not fail them, since some lie beyond spare_reach of
+# every free site.
+set spare_blocked_bands  {gap}
 
 # ------------------------------------------------------------------
 # Checks

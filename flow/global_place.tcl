@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/lib/common.tcl
 source $flow_dir/lib/scan_chains.tcl
 source $flow_dir/lib/ties.tcl
+source $flow_dir/lib/capture.tcl
+source $flow_dir/lib/spares.tcl
 
 load_stage $build_dir/2_3_pdn.odb
 set block [ord::get_db_block]
@@ -97,6 +99,12 @@ if {[llength $formatter_south_span] == 2} {
 }
 
 # ------------------------------------------------------------------
+# SRAM read capture seeds
+# ------------------------------------------------------------------
+
+lappend seeded {*}[seed_capture_registers $sram_master $macro_halo $capture_near_rows]
+
+# ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
 
@@ -122,6 +130,13 @@ puts "tie cells: $ties"
 
 set registers [stitch_scan_chains $build_dir/scan_chains.txt $reports_dir/3_scan_chains.rpt]
 puts "scan: $registers registers in $scan_chains chains"
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Spare flops are added after stitching and stay out of the chains
+insert_spare_cells $reports_dir/3_1_place_gp_spares.rpt
 
 # ------------------------------------------------------------------
 # Legalisation and checks

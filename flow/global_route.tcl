@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/lib/common.tcl
 source $flow_dir/backend_procs.tcl
+source $flow_dir/lib/sram_read.tcl
 
 # ------------------------------------------------------------------
 # Settings
@@ -167,6 +168,7 @@ report_group_slack   $reports_dir/5_1_grt_groups.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 > $reports_dir/5_1_grt_setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $reports_dir/5_1_grt_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/5_1_grt_drv.rpt
+report_sram_read_slack $reports_dir/5_1_grt_sram_read.rpt grt
 report_design_area
 
 write_guides $build_dir/5_1_grt.guide

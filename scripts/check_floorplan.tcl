@@ -5,6 +5,8 @@
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/config.tcl
 source $flow_dir/lib/scan_chains.tcl
+source $flow_dir/lib/capture.tcl
+source $flow_dir/lib/spares.tcl
 
 set failures 0
 proc fail {message} {
@@ -280,6 +282,50 @@ dict for {side count} $expected_counts {
 pass "pad sides checked for [llength $tabled] pads"
 
 # ------------------------------------------------------------------
+# SRAM read capture
+# ------------------------------------------------------------------
+
+# Every register that an A_DOUT pin reaches, directly or through the
+# far-bank select, stands within the limit of each pin it captures from
+set capture [sram_capture_registers $sram_master]
+set capture_expected [expr {[llength $macros] * 64}]
+set capture_far 0
+set capture_worst 0.0
+set capture_worst_name none
+set capture_faults 0
+dict for {name entry} $capture {
+    lassign $entry register gate pins
+    if {[llength $pins] >= 2} {
+        incr capture_far
+    }
+    set distance [capture_distance $register $pins]
+    if {$distance > $capture_worst} {
+        set capture_worst $distance
+        set capture_worst_name $name
+    }
+    if {$distance > $capture_distance_limit} {
+        if {[incr capture_faults] <= 10} {
+            fail [format "capture register %s stands %.1f um from its SRAM pin, limit %.1f um" \
+                $name $distance $capture_distance_limit]
+        }
+    }
+}
+set capture_pins 0
+dict for {name entry} $capture {
+    incr capture_pins [llength [lindex $entry 2]]
+}
+if {$capture_pins != $capture_expected} {
+    fail "[dict size $capture] capture registers take $capture_pins SRAM read pins, expected $capture_expected"
+}
+set figure [format "%d SRAM read capture registers (%d far-bank), worst %.1f um (%s), limit %.1f um" \
+    [dict size $capture] $capture_far $capture_worst $capture_worst_name $capture_distance_limit]
+if {$capture_faults > 10} {
+    fail "$capture_faults capture registers in all past the limit, $figure"
+} elseif {$capture_faults == 0 && $capture_pins == $capture_expected} {
+    pass $figure
+}
+
+# ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
@@ -358,9 +404,13 @@ proc reaches_pad {net pad} {
     return 0
 }
 
+# Spare flops stand outside the chains and are left out by name
 set scan_flops {}
 set domain_of [dict create]
 foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
         lappend scan_flops $inst
         lassign [clock_source [$inst findITerm CLK]] root inversions
@@ -474,6 +524,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
 if {$unchained != 0} {
     fail "$unchained scan flops are in no chain"
+}
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+if {[catch {check_spares_per_band} message]} {
+    fail "spare cells: $message"
 }
 
 # ------------------------------------------------------------------
