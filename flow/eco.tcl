@@ -67,6 +67,13 @@ set final_db           5_3_eco.odb
 
 set figure_keys        {setup_wns setup_tns hold_wns hold_tns slew cap fanout pad}
 set open_rounds        2
+
+# A net that the round's router takes on a detour can come out over its
+# load or slew limit after repair judged it on the estimate. On the
+# first layout with spare cells an inv_1 drove 308 fF against 300 over
+# an SRAM row. Such nets are repaired on the extracted parasitics and
+# routed again, for a set number of rounds.
+set drv_rounds         2
 set reroute_nets       {}
 set round_keys         {cells_added cells_resized cells_removed diodes_added nets_rerouted drc antenna route_s}
 
@@ -632,6 +639,20 @@ proc open_session {} {
     finish_round open
 }
 
+# Repairs slew and load on the extracted parasitics of the pending
+# database, in a session of its own, and routes the changes
+proc drv_session {} {
+    global drv_margin
+    load_routed $::env(ECO_DB) $::env(ECO_PARASITICS)
+    start_round
+    estimate_changed_nets
+    repair_design -slew_margin $drv_margin -cap_margin $drv_margin -verbose
+    estimate_changed_nets
+    check_annotation
+    set figures [finish_round drv]
+    write_figures $::env(ECO_ROUND_FIGURES) $figures
+}
+
 proc measure_session {} {
     global analysis_corners build_dir reports_dir
     set corner $::env(ECO_CORNER)
@@ -687,6 +708,7 @@ if {[info exists ::env(ECO_STEP)]} {
         measure { measure_session }
         shift   { shift_session }
         open    { open_session }
+        drv     { drv_session }
         default { error "eco: unknown step $::env(ECO_STEP)" }
     }
     exit
@@ -807,6 +829,41 @@ for {set round 1} {1} {incr round} {
     set shift_round [read_figures $reports_dir/5_3_eco_shift_round.fig $round_keys]
 }
 
+# Slew and load
+set drv_figures [dict create cells_added 0 cells_resized 0 cells_removed 0 diodes_added 0 \
+    nets_rerouted 0 route_s 0]
+set drv_count 0
+for {set round 1} {1} {incr round} {
+    set after [read_figures $reports_dir/5_3_eco_after_slow.fig $figure_keys]
+    set violators [expr {[dict get $after slew] + [dict get $after cap]}]
+    foreach corner $analysis_corners {
+        set after [read_figures $reports_dir/5_3_eco_after_$corner.fig $figure_keys]
+        set violators [expr {max($violators, [dict get $after slew] + [dict get $after cap])}]
+    }
+    if {$violators == 0} {
+        break
+    }
+    if {$round > $drv_rounds} {
+        error "eco: $violators slew or load violators still after $drv_rounds rounds"
+    }
+    incr drv_count $violators
+    set round_file $reports_dir/5_3_eco_drv_$round.fig
+    file delete $round_file
+    run_session drv 5_3_eco_drv_$round [list ECO_DB $pending_db ECO_PARASITICS 5_3_eco_after \
+        ECO_ROUND_FIGURES $round_file]
+    set round_figures [read_figures $round_file $round_keys]
+    foreach key [dict keys $drv_figures] {
+        dict set drv_figures $key [expr {[dict get $drv_figures $key] + [dict get $round_figures $key]}]
+    }
+    foreach corner $analysis_corners {
+        run_session measure 5_3_eco_after_$corner \
+            [list ECO_DB $pending_db ECO_TAG after ECO_CORNER $corner]
+    }
+    run_session shift 5_3_eco_shift_after \
+        [list ECO_DB $pending_db ECO_PARASITICS 5_3_eco_after ECO_TAG after ECO_REPAIR 1]
+    set shift_round [read_figures $reports_dir/5_3_eco_shift_round.fig $round_keys]
+}
+
 # ------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------
@@ -848,7 +905,7 @@ foreach {key label} {
     diodes_added  "antenna diodes added"
     nets_rerouted "nets rerouted"
 } {
-    set total [expr {[dict get $func_round $key] + [dict get $shift_round $key]}]
+    set total [expr {[dict get $func_round $key] + [dict get $shift_round $key] + [dict get $drv_figures $key]}]
     puts $summary [format "%-30s %12s %12s" $label - $total]
 }
 set markers {}
@@ -863,10 +920,11 @@ if {[llength $markers] == 0} {
     set markers [tcl::mathop::+ {*}$markers]
 }
 puts $summary [format "%-30s %12s %12s" "open nets routed again" - $open_count]
+puts $summary [format "%-30s %12s %12s" "slew and load violators mended" - $drv_count]
 puts $summary [format "%-30s %12s %12s" "router markers" - $markers]
 puts $summary [format "%-30s %12s %12s" "antenna violations" $antenna_before [dict get $shift_round antenna]]
 puts $summary [format "%-30s %12s %12s" "repair and route (s)" - \
-    [expr {[dict get $func_round route_s] + [dict get $shift_round route_s]}]]
+    [expr {[dict get $func_round route_s] + [dict get $shift_round route_s] + [dict get $drv_figures route_s]}]]
 puts $summary ""
 puts $summary "Each corner is timed in a session of its own. Setup figures leave out lockup-latch"
 puts $summary "D pins that borrow time, and pad pins, which drive the board load, are counted apart."
