@@ -639,14 +639,73 @@ proc open_session {} {
     finish_round open
 }
 
+# Next stronger cell of the same function, or an empty name
+proc stronger_master {name} {
+    if {![regexp {^(.*_)([0-9]+)$} $name match base drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set candidate [$master getName]
+            if {[string first $base $candidate] != 0} {
+                continue
+            }
+            set rest [string range $candidate [string length $base] end]
+            if {[string is digit -strict $rest] && $rest > $drive && ($best eq "" || $rest < $best_drive)} {
+                set best $candidate
+                set best_drive $rest
+            }
+        }
+    }
+    return $best
+}
+
 # Repairs slew and load on the extracted parasitics of the pending
-# database, in a session of its own, and routes the changes
+# database, in a session of its own, and routes the changes. On
+# extracted wires repair_design found such nets and changed nothing,
+# so the driver of each violating pin is also sized up one step.
 proc drv_session {} {
     global drv_margin
     load_routed $::env(ECO_DB) $::env(ECO_PARASITICS)
     start_round
     estimate_changed_nets
     repair_design -slew_margin $drv_margin -cap_margin $drv_margin -verbose
+
+    set block [ord::get_db_block]
+    tee -variable violators -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set drivers [dict create]
+    foreach line [split $violators "\n"] {
+        if {![regexp {^\s*(\S+)/([^/\s]+)\s.*\(VIOLATED\)\s*$} $line match inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "eco drv: no instance $inst_name for '$line'"
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+        }
+        if {[string match PAD* [[$inst getMaster] getType]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        dict set drivers [$inst getName] [[$inst getMaster] getName]
+    }
+    dict for {name master} $drivers {
+        set stronger [stronger_master $master]
+        if {$stronger eq ""} {
+            puts "eco drv: $name ($master) has no stronger cell"
+            continue
+        }
+        replace_cell [get_cells $name] $stronger
+        puts "eco drv: $name sized from $master to $stronger"
+    }
     estimate_changed_nets
     check_annotation
     set figures [finish_round drv]
