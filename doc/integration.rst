@@ -468,6 +468,8 @@ release 1.1, are listed below.
      - Layout
    * - Spare cells
      - The layout has no spare cells, so a later fix needs new base layers.
+       The flow after release 1.1 adds them (specification, section 12,
+       run R29), and their map and list follow with release 1.2.
      - Layout
    * - Routing check, top layer
      - The check counts 72 nets above TopMetal1, the 72 signal pad nets that

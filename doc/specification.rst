@@ -793,16 +793,17 @@ Rows (y, um)       Orientation  Contents                            Pins face
 2,172 to 2,310     -            north strip
 =================  ===========  ==================================  =============
 
-Section 10.2 places every read capture register within 50 um of the pins of
-its macro. The routed layout does not meet this for the far banks: the
-capture register of ``acc_far_word1[24]``, on the binding SRAM read path
-from ``u_sram_c1_a2``, stands about 640 um from its bank-select multiplexer,
-which sits in the south channel beside the macro's pins, because the placer
-pulls it into the engine band. The path meets setup at the slow corner only
-through the buffer that the ECO stage puts beside the multiplexer (run R27:
-0.210 ns of slack, against -0.012 ns without the buffer in run R26). This
-stays a listed weakness until the placement of the far-bank capture
-registers is changed.
+Every read capture register sits within 50 um of the pins of each macro it
+captures from (section 10.2). The flow sets each capture register at the x
+of its pins before global placement, a far-bank register in the middle rows
+of its channel and a near-bank register in the second row beyond the halo,
+and holds it there while the placer runs. Left free, the placer has no
+reason to keep it there, because its D net comes from one macro pin or one
+multiplexer and its Q net goes to one gate in the engine band, so every point
+on that line is equally short, and density spreading carried 315 of the 512
+registers past 50 um (release 1.1, run R28, the worst 706 um). In run R29,
+with the seeds, the worst register stood 47.5 um from its pins at global
+placement and 47.6 um in the routed layout.
 
 The bands follow the cell area that each held in run R17 on the earlier
 2,255.5 x 2,256.7 um core, measured from its routed database and listed
@@ -1004,6 +1005,16 @@ or 0.75 ns behind the far-bank multiplexer. Every capture register must
 therefore sit within about 50 um of the pins of its macro. These figures rest
 on the kit's Liberty model of the macro and are estimates.
 
+The distance is the Manhattan distance from the centre of the capture
+register to the centre of each ``A_DOUT`` pin that reaches its D input,
+directly for a near bank and through the bank-select multiplexer for a far
+bank, so a far-bank register is held to both of its macros. The two pin rows
+of a far channel stand 73.3 um apart (section 7.2), so a far-bank register
+in the channel's middle rows lies about 37 um from each, and the limit leaves
+about 13 um for its offset along the row and for legalisation. The floorplan
+check measures all 512 registers on the placed and on the routed design and
+fails on any register past 50 um.
+
 10.3 SRAM hold
 --------------
 
@@ -1058,3 +1069,150 @@ The known risks and open items are:
 5. ADC input hold at the slow corner is about 0.2 ns before repair.
 6. Simultaneous switching of the 40 outputs of 16 mA on 3 IOVDD and 3 IOVSS
    pads is not analysed by the project.
+
+================
+12 Spare cells
+================
+
+12.1 Groups
+-----------
+
+The core carries groups of unused standard cells, so that a small logic fix
+after tape-out can be made in the metal and via masks alone. Each group
+holds the gates of a short repair, a buffer and one scan flip-flop for each
+clock domain with a register in its reach. Every spare instance and net has
+a name that begins with ``spare_``, and the flow's checks and counts tell
+them apart by that prefix.
+
+Every group holds one set of the gates below. A group that serves more than
+300 registers holds a second set, which gives the dense parts of the engine
+band more spares than the strips. A group also holds one
+``sg13g2_sdfrbpq_1`` for each of clk_core, clk_adc and clk_spi that has a
+register within 150 um of the group. The cells of one set are listed below.
+
+==================  ======  =========================
+Cell                Count   Use
+==================  ======  =========================
+sg13g2_inv_1        1       inversion
+sg13g2_nand2_1      1       two-input gate
+sg13g2_nor2_1       1       two-input gate
+sg13g2_a21oi_1      1       AND-OR-invert
+sg13g2_xor2_1       1       parity and comparison
+sg13g2_mux2_1       1       selection
+sg13g2_buf_2        1       repeater or delay
+==================  ======  =========================
+
+12.2 Count
+----------
+
+Run R29 inserted 892 spare cells in 69 groups, three of them with a second
+set, and every one of them was still in the routed and filled layout. The
+606 gates and flops are 1.6% of the 38,900 logic cells, and 2.3% with their
+tie cells. The count of each cell type is listed below.
+
+==================  ======
+Cell                Count
+==================  ======
+sg13g2_inv_1        72
+sg13g2_nand2_1      72
+sg13g2_nor2_1       72
+sg13g2_a21oi_1      72
+sg13g2_xor2_1       72
+sg13g2_mux2_1       72
+sg13g2_buf_2        72
+sg13g2_sdfrbpq_1    109
+sg13g2_tielo        211
+sg13g2_tiehi        68
+Total               892
+==================  ======
+
+The spare flops divide among the clock domains as follows.
+
+==========  ===================  ===========
+Domain      Root net             Spare flops
+==========  ===================  ===========
+clk_core    core_clk_core        61
+clk_adc     adc_clk_core         41
+clk_spi     spi_sclk_core        7
+==========  ===================  ===========
+
+The groups of run R29 lie in the bands of the floorplan as listed below, at
+global placement. Logic counts every standard cell of the design that is not
+a spare, tap, tie, filler, decap or antenna cell.
+
+===============  ======  ======  ======
+Band             Logic   Groups  Spares
+===============  ======  ======  ======
+West strip       7,296   12      147
+East strip       1,414   5       61
+South strip      84      1       12
+South channel    1,233   7       84
+Engine band      26,903  36      495
+North channel    1,955   7       84
+North strip      0       1       9
+Central gap      0       0       0
+===============  ======  ======  ======
+
+12.3 Placement
+--------------
+
+The groups are inserted after the scan chains are stitched and before the
+first detailed placement. Candidate sites lie on a 15 um grid over the core,
+and a site is free when a group of 30 um by six rows, with a margin of 5 um,
+stands clear of the SRAMs, their 5 um halo and every placement blockage. Of
+the free sites, the one that covers the most registers not yet covered
+within 140 um is taken, until every register is covered, and a group whose
+registers all lie within reach of another group is then dropped. Each band
+with a free site and no group yet gets one at the site nearest its logic,
+because placement repair moves cells into bands that global placement left
+empty. The cells of a group are set side by side in rows of up to 30 um, and
+detailed placement legalises them with the rest of the design.
+
+The central gap between the SRAM columns carries soft blockages at the
+height of the SRAM rows and holds only bus repeaters (section 7.3), so it
+takes no group. The floorplan check reports the logic cells that
+legalisation puts there and their distance to a group, and does not fail
+them. It fails a database on which any other band that holds logic has no
+spare cell.
+
+12.4 Ties and protection
+------------------------
+
+Every input of a spare gate, and the D, SCD and SCE inputs of a spare flop,
+are tied low, and RESET_B is tied high. Each group has tie cells of its own,
+each driving at most eight inputs. All outputs are left open.
+
+The spare gates, their tie cells and the tie nets are dont_touch in the
+database, so that repair neither sizes nor removes them. Their supply pins
+are joined as the groups are inserted, since global_connect passes over
+dont_touch cells. The spare flops are not dont_touch, because the tree
+builder stops at a dont_touch sink. Their CLK pins sit on the ungated root
+net of their domain, so the clock tree balances them with the other
+registers and a change that uses one needs no clock edit.
+
+12.5 Metal-only change
+----------------------
+
+A change that uses spares keeps every base layer and edits the routed
+database as follows.
+
+1. Clear dont_touch on the spare cells and tie nets to be used, since a pin
+   of a dont_touch net cannot be disconnected.
+2. Open an incremental route with ``global_route -start_incremental``.
+3. Disconnect the used inputs from their tie nets and connect the spare's
+   pins to the changed nets. An input that stays unused keeps its tie.
+4. Remove the routing of every touched net with ``odb::dbWire_destroy``.
+5. Close with ``global_route -end_incremental`` and route the touched nets
+   with ``detailed_route``.
+6. Extract again and repeat the sign-off run and the project's checks.
+
+A spare flop that takes state keeps its clock, and its reset pin is moved
+from the tie to the reset net of its domain where the change needs one.
+
+12.6 Scan
+---------
+
+The spare flops are not in the scan chains. They hold no state that a test
+could observe, since their outputs drive nothing, and a flop stitched into a
+chain would have to be cut out of it by the metal change that uses it. The
+floorplan check leaves them out of its scan flop counts by their names.

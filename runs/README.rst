@@ -43,4 +43,5 @@ R25    clock band split trials            global route  -0.53     -         0.07
 R26    band split, whole run              sign-off      -0.01     -0.01     0.054      0         0      1,062,776   ceb5ee9
 R27    ECO slow-data repair, sign-off     sign-off      0.21      0         0.054      0         0      1,062,799   a35658a
 R28    release 1.1, clean make signoff    sign-off      0.21      0         0.054      0         0      1,062,799   095521b
+R29    spare cells, capture seeds         partial       0.16      0         0.088      0         -      1,067,032   9b46f29
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========

@@ -55,7 +55,21 @@ R28 builds the layout of run R27 (commit `a35658a`, R26's routing with the ECO s
 slow-data repair, built from a copied folder): `095521b` changes only documents and the
 hand-off manifest, and the ECO stage's summary and every sign-off figure of R28 equal R27's.
 
-### 1.2 Release 1.0
+### 1.2 Toward release 1.2
+
+The commits after release 1.1 add spare cells for metal-only changes (specification section
+12) and seed every SRAM read capture register beside its macro pins before global placement
+(section 7.2). The floorplan check now measures both and fails on a capture register past
+50 um or a band with logic and no spare. Nothing in them changes what `095521b` builds.
+Development run R29 ([runs/r29_spares_capture.rst](runs/r29_spares_capture.rst)) placed 892
+spares in 69 groups, all of them still present after routing, and held every capture register
+within 47.6 um. The worst SRAM read slack at slow rose from 0.006 to 0.625 ns after detailed
+routing, and the ECO stage's slow-data buffer found nothing to do. R29 is not a release. Its
+sign-off run left DRC out, two own checks fail (clock skew 0.658 ns against 0.6 ns, and supply
+EM on a VSS Metal1 rail at -0.6% margin), and no clean `make signoff` of this flow has been
+run.
+
+### 1.3 Release 1.0
 
 Release 1.0 is commit `f531fd1`, built once by `make signoff` from a clean checkout into an
 empty build folder (run R21, [runs/r21_release.rst](runs/r21_release.rst)). It did not close.
@@ -128,8 +142,8 @@ The targets are listed below against release 1.0 (run R21, commit `f531fd1`) and
 | LVS | pass | 23 of 24 (opens) | 24 of 24 | closed |
 | Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | pass, 16 chains, 718 shift cycles | closed |
 | Four-state reset simulation (own check) | no unknown output | pass | pass | closed |
-| SRAM read capture register to its macro pins (specification section 10.2) | 50 um | not measured | 315 of 512 past, worst 706 um | open |
-| Spare cells for metal-only changes | in every band with logic | none | none | open |
+| SRAM read capture register to its macro pins (specification section 10.2) | 50 um | not measured | 315 of 512 past, worst 706 um | open (R29: 47.6 um) |
+| Spare cells for metal-only changes | in every band with logic | none | none | open (R29: 892 in 69 groups) |
 
 The routing check's top-layer item counts the 72 signal pad nets that the kit's bond pad joins
 to its I/O cell on TopMetal2; it stays open in signoff/pending as a fault of the check, and the
