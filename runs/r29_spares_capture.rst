@@ -112,9 +112,13 @@ IR report                       VDD 7.90 mV (0.732%), VSS 7.19 mV
 ============
 
 - Clock skew rose to 0.658 ns. The latest sinks are formatter 0's FIFO
-  registers at 2.492 ns; the cause was not traced in this run.
-- Supply EM: a VSS rail in the engine band carries 0.4224 mA/um against
-  0.420 mA/um; the cause was not traced in this run.
+  registers at 2.492 ns (R28: 2.463 ns), and the earliest arrival is
+  1.834 ns against R28's 1.998 ns. The clock pins of u_sram_c1_s2 and
+  u_sram_c1_s1, whose south channel now holds their capture registers, read
+  1.835 and 1.838 ns. The cause is not traced further in this run.
+- Supply EM: a VSS rail in the engine band, at (1167, 862) um in the core
+  beside the gap and 66 um above channel 1's bank-0 row, carries
+  0.4224 mA/um against 0.420 mA/um. The cause was not traced in this run.
 - At the routed stage the farthest register lies 185.7 um from a spare
   group, against the aim of about 150 um, because placement repair moves
   registers after the groups are chosen. The gap holds 139 logic cells after
