@@ -219,6 +219,12 @@ set grt_adjustment    0.3
 # workload's 93 mA it is 3.4 mV for 2.2 um straps on both layers
 # (0.021 and 0.0145 ohm/sq) and 1.7 mV with TopMetal2 at 6 um, against
 # 17 mV (1.6%). TopMetal2 carries no signal, so it is widened freely.
+# It stands at 16 um for the Metal1 rails: the sign-off solver joins
+# each cell's supply pin to every rail node under it, so a rail takes a
+# share of the mesh's east-west current set by the mesh's gradient, and
+# TopMetal2 carries most of that current. On run R30's layout, 16 um
+# straps took the worst VSS rail piece from 0.424 to 0.369 mA/um
+# (limit 0.42) and the VDD drop from 0.74% to 0.61% (run R33).
 # TopMetal1 stays at its narrow width because each of its via stacks to
 # the Metal1 rails blocks Metal2 to Metal5. The rails (0.44 um, 0.42
 # mA/um) carry 7 uA between straps. A VDD pad feeds at most 19 mA into
@@ -231,7 +237,7 @@ set tm1_width         2.2
 set tm1_pitch         75.6
 set tm1_offset        13.6
 set tm1_edge_offset   4.0
-set tm2_width         6.0
+set tm2_width         16.0
 set tm2_pitch         75.6
 set tm2_offset        13.6
 
