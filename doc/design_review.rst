@@ -29,9 +29,11 @@ covers are now taken from the routed runs on the 53% outline: R21 (release
 1.0, a clean ``make signoff``, commit f531fd1), R22 (the ECO stage rebuilt on
 R21's routing, commit 460eb27), R27 (the clock band split and the ECO
 stage of commit a35658a, on R26's routing), R28 (release 1.1, a clean
-``make signoff`` of commit 095521b, which builds R27's layout) and R30
-(release 1.2, a clean ``make signoff`` of commit 4e6b52c, with spare cells and
-the capture registers beside their macros), the latest of them.
+``make signoff`` of commit 095521b, which builds R27's layout), R30 (a clean
+``make signoff`` of commit 4e6b52c, with spare cells and the capture
+registers beside their macros) and R34 (release 1.2, a clean ``make
+signoff`` of commit 1efa5c4, R30's design with 16 um TopMetal2 straps), the
+latest of them.
 
 The runs have found no further design fault. The ``reset_pin`` failure of the
 first bench run was a race in the testbench, and the mutant survivors of R02
@@ -122,7 +124,7 @@ run that covers each.
      - The die is the core plus 710 um, 3,021.12 um square for R17's routed
        cells and SRAMs at 53% (specification, section 7.1).
      - Flow and CI floorplan check.
-     - Passed, R30 and CI: die 3,021.12 um square inside the die-area goal, every pad on its side, routed utilization 53.7% with 892 spare cells (R28: the same without spares; R21, with the check of commit cd1afa8: the same)
+     - Passed, R34, R30 and CI: die 3,021.12 um square inside the die-area goal, every pad on its side, routed utilization 53.7% with 892 spare cells (R28: the same without spares; R21, with the check of commit cd1afa8: the same)
    * - R8
      - ``sg13g2_IOPadOut16mA`` allows 2.10 pF at the slow corner, so all 39
        outputs (40 with ``pulse_clk``) failed capacitance and slew into 10 pF.
@@ -132,7 +134,7 @@ run that covers each.
        load of the specification as the reason (specification, section 11).
      - Electrical check of the sign-off run with the output pads listed as
        macro pins.
-     - Passed, R30: the 40 listed pad pins are held to their tables, and every item of the electrical check passes (R28 and R22: the same)
+     - Passed, R34 and R30: the 40 listed pad pins are held to their tables, and every item of the electrical check passes (R28 and R22: the same)
    * - R9
      - The falling pad edge (0.68 to 0.94 ns) put the forwarded-clock dividers
        near 3.9 ns, and the rising estimate of 3.4 ns became 3.57 ns with the
@@ -142,7 +144,7 @@ run that covers each.
        early tap for the dividers, give about 2.65 ns rising and 3.0 ns
        falling (specification, section 8).
      - Clock insertion and skew script, every sink on its active edge.
-     - Passed, R30: insertion 2.464 ns against 3.5 ns, skew 0.487 ns against 0.6 ns from the pad, extracted, slow with derates, with the SRAM clock lead at 0.20 ns (R29 at 0.30 ns: 0.658 ns; R28: 2.463 ns and 0.465 ns; R24: 2.867 ns and 0.854 ns; R21: 2.754 ns and 0.798 ns)
+     - Passed, R34: insertion 2.481 ns against 3.5 ns, skew 0.494 ns against 0.6 ns from the pad (R30: 2.464 ns and 0.487 ns), extracted, slow with derates, with the SRAM clock lead at 0.20 ns (R29 at 0.30 ns: 0.658 ns; R28: 2.463 ns and 0.465 ns; R24: 2.867 ns and 0.854 ns; R21: 2.754 ns and 0.798 ns)
    * - R10
      - The 32-bit NCO step needs two SPI writes, and the ADC domain copied the
        settings at a pulse start without acknowledge, so a pulse could run on
@@ -177,7 +179,7 @@ run that covers each.
      - Restated, with every capture register within 50 um of its macro pins
        (specification, section 10.2).
      - Timing reports of the sign-off run, SRAM read paths.
-     - Passed, R30: all 512 capture registers within 47.6 um of their macro pins (specification section 10.2), worst SRAM read slack at slow 0.686 ns after detailed routing and 0.681 ns after the ECO stage (u_sram_c0_s1 into state_far_word0[42]), routed and extracted, with an SRAM clock lead of 0.20 ns and no slow-data buffer (R28: 315 of the 512 registers past 50 um, the worst 706 um, and 0.006 ns after routing, 0.210 ns only through the ECO stage's buffer on a bank-select mux output)
+     - Passed, R34: all 512 capture registers within 47.6 um of their macro pins (specification section 10.2), worst SRAM read slack at slow 0.679 ns after detailed routing and 0.675 ns after the ECO stage (R30: 0.686 and 0.681 ns) (u_sram_c0_s1 into state_far_word0[42]), routed and extracted, with an SRAM clock lead of 0.20 ns and no slow-data buffer (R28: 315 of the 512 registers past 50 um, the worst 706 um, and 0.006 ns after routing, 0.210 ns only through the ECO stage's buffer on a bank-select mux output)
    * - R14
      - Write data and address need 0.9 to 1.2 ns of hold at the macro, with
        no repair budgeted.
@@ -186,7 +188,7 @@ run that covers each.
        (specification, section 10.3).
      - Timing reports of the sign-off run, hold at both corners after the
        clock tree.
-     - Passed, R30 on the slack item (hold 0.111 ns at fast over all endpoints; the worst SRAM pin was not read out in R30). R27 (R28 builds the same layout): write data, addresses and controls meet hold in every mode, worst SRAM pin 0.082 ns at fast in func (acc_write_word[62] into u_sram_c0_a1), where R17 left 0.031 ns (R22: 0.085 ns)
+     - Passed, R34 on the slack item (hold 0.112 ns at fast over all endpoints; R30: 0.111 ns; the worst SRAM pin was not read out in R30). R27 (R28 builds the same layout): write data, addresses and controls meet hold in every mode, worst SRAM pin 0.082 ns at fast in func (acc_write_word[62] into u_sram_c0_a1), where R17 left 0.031 ns (R22: 0.085 ns)
    * - S1
      - ``spi_cs_n`` may rise 18 ns after the last SCLK edge while the core uses
        the frame 17 to 25.5 ns after that edge. Chip select high resets the

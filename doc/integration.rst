@@ -389,9 +389,9 @@ Setup / hold uncertainty                 1.20 ns / 0.05 ns
 7 Measured figures
 ==================
 
-The figures below were measured on the routed and filled layout of run R30,
-release 1.2 (commit 1211aaf, whose layout commit 4e6b52c builds by ``make
-signoff`` from an empty build folder), by its sign-off run and the project's
+The figures below were measured on the routed and filled layout of run R34,
+release 1.2 (commit 1efa5c4 builds it by ``make signoff`` from an empty
+build folder), by its sign-off run and the project's
 checks. Power is the power of the sustained workload, both channels streaming
 at 100 M bin updates/s, in func at the slow corner. The electromigration
 figures scale the currents of that workload by 1.25.
@@ -399,29 +399,29 @@ figures scale the currents of that workload by 1.25.
 ===========================================  ========================  ===========================  =====
 Figure                                       Limit                     Measured                     Run
 ===========================================  ========================  ===========================  =====
-Workload power, func, slow                   none                      118.7 mW                     R30
-Static IR drop, VDD, at 1 x power            1.6% (17.3 mV)            0.736% (7.95 mV)             R30
-Static IR drop, VDD, at 1.25 x power         2% (21.6 mV)              9.93 mV, margin 54.0%        R30
-Supply EM, worst VDD segment (Metal1 rail)   0.42 mA/um                0.3281 mA/um, margin 21.9%   R30
-Supply EM, worst VSS segment (Metal1 rail)   0.42 mA/um                0.4239 mA/um, margin -0.9%   R30
-Metal1 rails on their own metal, VDD / VSS   0.42 mA/um                margins 53.4% / 38.5%        R30
-Clock insertion from the core_clk pad        3.5 ns                    2.464 ns                     R30
-Clock skew from the core_clk pad             0.6 ns                    0.487 ns                     R30
-Worst register setup slack, slow             0 ns                      0.109 ns                     R30
-Worst SRAM read slack, slow                  0 ns                      0.681 ns                     R30
-Worst recovery slack, func, slow             0 ns                      1.157 ns                     R30
-Worst hold slack, fast                       0 ns                      0.111 ns                     R30
-Output setup slack, slow                     0 ns                      3.76 ns                      R30
-Scan chains                                  within 10% of equal       16 of 589 to 590 flops       R30
+Workload power, func, slow                   none                      118.7 mW                     R34
+Static IR drop, VDD, at 1 x power            1.6% (17.3 mV)            0.613% (6.62 mV)             R34
+Static IR drop, VDD, at 1.25 x power         2% (21.6 mV)              8.27 mV, margin 61.7%        R34
+Supply EM, worst VDD segment (Metal1 rail)   0.42 mA/um                0.3619 mA/um, margin 13.8%   R34
+Supply EM, worst VSS segment (Metal1 rail)   0.42 mA/um                0.3545 mA/um, margin 15.6%   R34
+Metal1 rails on their own metal, VDD / VSS   0.42 mA/um                margins 51.6% / 47.7%        R34
+Clock insertion from the core_clk pad        3.5 ns                    2.481 ns                     R34
+Clock skew from the core_clk pad             0.6 ns                    0.494 ns                     R34
+Worst register setup slack, slow             0 ns                      0.064 ns                     R34
+Worst SRAM read slack, slow                  0 ns                      0.675 ns                     R34
+Worst recovery slack, func, slow             0 ns                      1.084 ns                     R34
+Worst hold slack, fast                       0 ns                      0.112 ns                     R34
+Output setup slack, slow                     0 ns                      3.49 ns                      R34
+Scan chains                                  within 10% of equal       16 of 589 to 590 flops       R34
 Lockup latches                               none                      3                            R21
 ===========================================  ========================  ===========================  =====
 
 The supply EM figures on the Metal1 rails come from the sign-off solver,
 whose model joins each cell's supply pin to every rail node under it at
 1 mOhm and so puts lateral current on the rails that their metal does not
-carry (specification, section 10.4). The rail check solves each rail on its
-own metal and stands in for them; every other layer and via of the supply EM
-check passes on the solver's currents.
+carry (specification, section 10.4). Both they and the rail check, which
+solves each rail on its own metal, meet the limit; every other layer and
+via of the supply EM check passes on the solver's currents.
 
 The workload power is above the estimate of 80 to 100 mW in the
 specification, section 10.4, from which the grid was first sized. The IR and
@@ -471,7 +471,7 @@ so a group's cells can be found in the database and in the netlist by name.
 10 Open items
 =============
 
-The design is not signed off. The items that stay open after run R30,
+The design is not signed off. The items that stay open after run R34,
 release 1.2, are listed below.
 
 .. list-table::
@@ -481,19 +481,11 @@ release 1.2, are listed below.
    * - Item
      - Figure and state
      - Kind
-   * - Supply EM on the Metal1 rails
-     - The supply EM check reads a VSS rail in the engine band at
-       0.4239 mA/um against 0.42 mA/um (margin -0.9%, four rail pieces at
-       (1522.1, 1217.2) um on the die). The sign-off solver joins each cell's
-       supply pin to every rail node under it at 1 mOhm, so the rail carries
-       lateral current that its metal does not. Solved on its own metal, the
-       worst rail keeps a margin of 38.5% (VSS) and 53.4% (VDD), and every
-       other layer and via passes the supply EM check.
-     - Fault of the solver's model
    * - Spare group reach
      - One register, which legalisation put in the central gap, stands
-       185.7 um from a spare group, against the aim of about 150 um; every
-       other register lies within 146.3 um (section 9).
+       185.7 um from a spare group, against the aim of about 150 um (R34;
+       in R30, which has the same placement, every other register lay
+       within 146.3 um; section 9).
      - Layout
    * - Routing check, top layer
      - The check counts 72 nets above TopMetal1, the 72 signal pad nets that

@@ -803,8 +803,8 @@ multiplexer and its Q net goes to one gate in the engine band, so every point
 on that line is equally short, and density spreading carried 315 of the 512
 registers past 50 um (release 1.1, run R28, the worst 706 um). In run R29,
 with the seeds, the worst register stood 47.5 um from its pins at global
-placement and 47.6 um in the routed layout, and run R30 builds the same
-placement.
+placement and 47.6 um in the routed layout, and runs R30 and R34 build the
+same placement.
 
 The bands follow the cell area that each held in run R17 on the earlier
 2,255.5 x 2,256.7 um core, measured from its routed database and listed
@@ -920,8 +920,8 @@ latest, and the SRAM clock pins are held 0.20 ns ahead of it, for the read
 path and the write hold. An SRAM gets a buffer once it stands more than
 0.06 ns past that lead, so that the SRAMs, which the skew counts, stand at
 most 0.26 ns ahead at the tree's estimate. The skew over all core sinks
-was 0.443 ns at that estimate (run R31) and 0.487 ns on the routed and
-extracted layout of run R30.
+was 0.443 ns at that estimate (run R31), and 0.487 ns and 0.494 ns on the
+routed and extracted layouts of runs R30 and R34.
 
 The ADC and SPI clocks get their own local trees in the west and north
 strips. The ADC capture registers hang on a shallow branch next to the pads.
@@ -952,7 +952,11 @@ The grid is sized from the supply current. At an estimated peak of 100 mW and
 stack feeds both directions, up to 0.37 mA, so each via level of the stack
 needs at least three Via1 to Via4 cuts of 0.168 mA. The strap widths and
 pitches are set in the grid script so that the static analysis meets the IR
-and EM limits of section 10.4.
+and EM limits of section 10.4. The straps of each net stand 75.6 um apart
+on both layers, 2.2 um wide on TopMetal1 and 16 um wide on TopMetal2.
+TopMetal2 carries no signal, so its straps are wide enough that the mesh's
+east-west gradient, which the sign-off solver passes into the Metal1 rails
+(section 10.4), keeps the rails within their limit.
 
 ==========
 10 Budgets
@@ -1060,9 +1064,11 @@ at its ends carry (development run R31: 0.153 mA on a 1.6 um piece between
 stacks that carry 0.031 and 0.033 mA). The Metal1 follow-pins are therefore
 also judged by a solve of each rail on its own metal: every cell's current
 enters at its supply terminal, and each Via1 stack holds the rail at the
-solver's voltage there. That figure stands in for the solver's Metal1 rail
-currents, which are still reported; every other layer and via is judged on
-the solver's currents.
+solver's voltage there. Both figures are reported. With the TopMetal2
+straps at 16 um (section 9) the solver's own rail currents meet the limit
+as well: run R34 read its worst Metal1 rail piece at 0.3545 mA/um on VSS
+(margin 15.6%) and 0.3619 mA/um on VDD (13.8%), against 0.4239 mA/um with
+6 um straps (run R30).
 
 The SRAMs need about 300 pJ per bin update at the typical corner (68.9 pJ per
 read and 80.0 pJ per write, two of each), about 30 mW at full rate. Peak core
@@ -1089,8 +1095,10 @@ The known risks and open items are:
 6. Simultaneous switching of the 40 outputs of 16 mA on 3 IOVDD and 3 IOVSS
    pads is not analysed by the project.
 7. The supply EM check judges the Metal1 rails on the sign-off solver's
-   currents, which its pin model inflates (section 10.4). Release 1.2 reads
-   a VSS rail at a margin of -0.9% there, and 38.5% on the rail's own metal.
+   currents, which its pin model inflates (section 10.4). Run R34 reads them
+   at a margin of 13.8% (VDD) and 15.6% (VSS), and 51.6% and 47.7% on the
+   rails' own metal; the margin follows the mesh's east-west gradient, so a
+   change of the grid or the pads must be judged again.
 
 ================
 12 Spare cells
@@ -1127,8 +1135,8 @@ sg13g2_buf_2        1       repeater or delay
 12.2 Count
 ----------
 
-Run R30, the build of release 1.2, inserted 892 spare cells in 69 groups,
-three of them with a second set, as development run R29 did, and every one
+Run R34, the build of release 1.2, inserted 892 spare cells in 69 groups,
+three of them with a second set, as runs R29 and R30 did, and every one
 of them was still in the routed and filled layout. The
 613 gates and flops are 1.6% of the 38,900 logic cells, and 2.3% with their
 tie cells. The count of each cell type is listed below.
@@ -1159,7 +1167,7 @@ clk_adc     adc_clk_core         41
 clk_spi     spi_sclk_core        7
 ==========  ===================  ===========
 
-The groups of run R30 lie in the bands of the floorplan as listed below, at
+The groups of runs R30 and R34 lie in the bands of the floorplan as listed below, at
 global placement. Logic counts every standard cell of the design that is not
 a spare, tap, tie, filler, decap or antenna cell.
 

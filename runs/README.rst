@@ -47,4 +47,6 @@ R29    spare cells, capture seeds         partial       0.16      0         0.08
 R30    release 1.2, clean make signoff    sign-off      0.11      0         0.111      0         0      1,067,011   4e6b52c
 R31    SRAM clock lead, rail EM trace     route, IR     -         -         -          0         -      -           4e6b52c
 R32    TopMetal1 straps at half pitch     route, IR     -         -         -          0         -      -           4e6b52c+
+R33    TopMetal2 straps at 16 um, probe   IR on R30     -         -         -          -         -      -           4e6b52c+
+R34    release 1.2, clean make signoff    sign-off      0.06      0         0.112      0         0      1,066,991   1efa5c4
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========

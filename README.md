@@ -13,53 +13,56 @@ PLL in one shared engine, and streams the 16-bit phase of each bin on two source
 
 ![Routed das_chip](runs/das_chip_route.png)
 
-The picture shows the routed layout of run R30, release 1.2 (commit `1211aaf`), without its
-filler cells or signal wires: the SRAM columns (state banks left, accumulator banks right) with
-the gap between them, the engine band between the two channels' macro rows, the capture
-registers in the channels beside their macros, the ADC domain on the west, formatter 0 in the
-east strip and formatter 1's output registers in the south strip.
+The picture shows the routed layout of run R34, release 1.2 (commit `afe0ae8`, layout built by
+`1efa5c4`), without its filler cells or signal wires: the 16 um TopMetal2 supply straps (red)
+across the core, the SRAM columns (state banks left, accumulator banks right) with the gap
+between them, the engine band between the two channels' macro rows, the capture registers in
+the channels beside their macros, the ADC domain on the west, formatter 0 in the east strip and
+formatter 1's output registers in the south strip.
 
 ## 1 Releases
 
 ### 1.1 Release 1.2
 
-Release 1.2 is commit `1211aaf`. Its layout is built by commit `4e6b52c`, once, by
-`make signoff NUM_THREADS=8 SIGNOFF_JOBS=14 HANDOFF_RUN=R30 SIGNOFF_FLAGS=--record` in the
-project's usual place with `build/` linked to an empty folder (run R30,
-[runs/r30_release_1_2.rst](runs/r30_release_1_2.rst)), in 10,568 s. The commits from
-`4e6b52c` to `1211aaf` change no input of the layout: they add the rail check, the figures that
-`--record` wrote, the pending list and the spare map, and on `1211aaf` the rail check, the
-spare map and the hand-off ran again over the same build. It is not signed off, because only
-a `SIGNOFF PASS` is. Its whole sign-off run ends `SIGNOFF OPEN das_chip (not signed off): 29
-passed; open: routing; not applicable: frozen, rebuilt, levels, record`, with the lock item
+Release 1.2 is commit `afe0ae8`. Its layout is built by commit `1efa5c4`, once, by
+`make signoff NUM_THREADS=8 SIGNOFF_JOBS=14 HANDOFF_RUN=R34 SIGNOFF_FLAGS=--record` in the
+project's usual place with `build/` linked to an empty folder (run R34,
+[runs/r34_release_1_2.rst](runs/r34_release_1_2.rst)), in 8,507 s. Commit `afe0ae8` changes
+no input of the layout: it adds the figures that `--record` wrote, the pending list and the
+spare map, and on it the hand-off ran again over the same build. It is not signed off, because
+only a `SIGNOFF PASS` is. Its whole sign-off run ends `SIGNOFF OPEN das_chip (not signed off):
+29 passed; open: routing; not applicable: frozen, rebuilt, levels, record`, with the lock item
 passed and the record item writing the figures. `signoff run signoff/das_chip.toml --release`
-on `1211aaf` over the same build ends `SIGNOFF FAIL das_chip (not signed off): 30 passed; failed:
-routing; not applicable: frozen, rebuilt, levels` in 1,996 s, with the record item passed 17 of
+on `afe0ae8` over the same build ends `SIGNOFF FAIL das_chip (not signed off): 30 passed; failed:
+routing; not applicable: frozen, rebuilt, levels` in 1,643 s, with the record item passed 17 of
 17 against the recorded figures: under `--release` nothing may be open, so the pending
-top-layer item counts as failed there. What is signed off and what stays open
-is listed below.
+top-layer item counts as failed there. What is signed off and what stays open is listed below.
 
-* Passed in R30: every item of the sign-off run but the routing top-layer item, among them the
+* Passed in R34: every item of the sign-off run but the routing top-layer item, among them the
   bench (16 of 16), coverage (98.7% lines, 98.0% branches), mutants (86.7% and 85%), gate-level
   simulation (22 of 22), equivalence (6 of 6), crossings (12 of 12), slack (57 of 57: register
-  setup 0.109 ns at slow, hold 0.111 ns at fast), electrical (28 of 28), clocks (33 of 33), DRC
-  with density (863 rules, 0 markers), LVS (24 of 24), IR (VDD 0.736%), power (118.7 mW) and
+  setup 0.064 ns at slow, hold 0.112 ns at fast), electrical (28 of 28), clocks (33 of 33), DRC
+  with density (863 rules, 0 markers), LVS (24 of 24), IR (VDD 0.613%), power (118.7 mW) and
   the goals. The own checks: scan shift (16 chains, 718 cycles), reset, clock insertion
-  2.464 ns and skew 0.487 ns, floorplan (routed utilization 53.7%, 892 spares in every band
+  2.481 ns and skew 0.494 ns, floorplan (routed utilization 53.7%, 892 spares in every band
   with logic, all 512 SRAM read capture registers within 47.6 um of their macro pins), route
-  layers, the rail check (margins 53.4% and 38.5%), IR report and the hand-off (17 files, the
-  manifest naming `1211aaf` and R30).
+  layers, supply EM (margins 13.8% VDD and 15.6% VSS, Metal1 rails), the rail check (51.6% and
+  47.7%), IR report and the hand-off (17 files, the manifest naming `afe0ae8` and R34).
 * Open, a fault of the check: the routing check's top-layer item counts the 72 signal pad nets
-  that the kit's bond pad joins to its I/O cell on TopMetal2 (tried again in R30). The
+  that the kit's bond pad joins to its I/O cell on TopMetal2 (tried again in R34). The
   project's route-layers check stands in for it and passes.
-* Open, a fault of the solver's model: the supply EM check reads a VSS Metal1 rail at
-  0.4239 mA/um against 0.420 (margin -0.9%, 4 rail pieces); every other layer and via passes
-  (VDD 21.9%). The rail check stands in for the Metal1 rails and passes.
 * Open, a weakness: one register, which legalisation put in the central gap, stands 185.7 um
-  from a spare group against the aim of about 150 um; every other register lies within
-  146.3 um.
+  from a spare group against the aim of about 150 um (in R30, of the same placement, every
+  other register lay within 146.3 um).
 
-What changed from release 1.1 to release 1.2 is listed below, with each figure that moved.
+Run R30 (commit `4e6b52c`, [runs/r30_release_1_2.rst](runs/r30_release_1_2.rst)) built the
+same design with 6 um TopMetal2 straps and failed the project's supply EM check on one VSS
+Metal1 rail (0.4239 mA/um against 0.420). The sign-off solver joins each cell's supply pin to
+every rail node under it, so a rail takes a share of the mesh's east-west current; R33
+([runs/r33_topmetal2_width.rst](runs/r33_topmetal2_width.rst)) showed on R30's layout that
+16 um straps bring it to 0.369 mA/um, and commit `1efa5c4` sets that width. R34 places every
+cell where R30 did. What changed from release 1.1 to release 1.2 is listed below, with each
+figure that moved.
 
 * Spare cells (specification section 12): 892 in 69 groups, 1.6% of the logic cells as gates and
   flops and 2.3% with their ties, all present in the routed layout. The map and list for a
@@ -67,17 +70,18 @@ What changed from release 1.1 to release 1.2 is listed below, with each figure t
   picture [runs/das_chip_spares.png](runs/das_chip_spares.png) (`make spare-map`).
 * SRAM read capture registers are seeded beside their macro pins before global placement
   (section 7.2): worst distance 706 um to 47.6 um. The worst SRAM read slack at slow went from
-  0.006 to 0.686 ns after detailed routing and from 0.210 to 0.681 ns after the ECO stage, whose
+  0.006 to 0.679 ns after detailed routing and from 0.210 to 0.675 ns after the ECO stage, whose
   slow-data buffer now finds nothing to do.
 * The SRAM clock lead is 0.20 ns with a buffer once half a step past it (section 8): skew
-  0.465 ns to 0.487 ns (R29, with the old lead: 0.658 ns); insertion 2.463 to 2.464 ns.
-* Setup at slow 0.210 to 0.109 ns, now on a CORDIC stage register instead of the SRAM read
-  path; hold at fast 0.054 to 0.111 ns; power 118.2 to 118.7 mW; IR drop 0.725% to 0.736%;
-  standard-cell area 1,062,799 to 1,067,011 um2; placed utilization 51.5% to 51.7%.
-* Supply EM: the worst VSS Metal1 figure moved from a margin of 11.7% to -0.9%, and VDD from
-  30.2% to 21.9%; the rail check is new and stands in for the Metal1 rails.
-* Hand-off: the reports folder also holds the rail check's report, and both EM reports carry
-  their verdicts (17 files against 16).
+  0.465 ns to 0.494 ns (R29, with the old lead: 0.658 ns); insertion 2.463 to 2.481 ns.
+* TopMetal2 straps 6 to 16 um (section 9): IR drop 0.725% to 0.613%; supply EM margins on the
+  Metal1 rails 30.2% to 13.8% (VDD) and 11.7% to 15.6% (VSS).
+* Setup at slow 0.210 to 0.064 ns, now on a CORDIC stage register instead of the SRAM read
+  path (R30, with the same placement and 6 um straps: 0.109 ns; the cause of the difference is
+  not traced); hold at fast 0.054 to 0.112 ns; power 118.2 to 118.7 mW; standard-cell area
+  1,062,799 to 1,066,991 um2; placed utilization 51.5% to 51.7%.
+* The rail check is new (`make rail-em`), and the hand-off's reports folder also holds its
+  report; both EM reports carry their verdicts (17 files against 16).
 
 ### 1.2 Release 1.1
 
@@ -161,10 +165,10 @@ commit `a35658a` mends.
 ## 2 Status
 
 The targets are listed below against release 1.0 (run R21, commit `f531fd1`), release 1.1
-(run R28, commit `095521b`) and release 1.2 (run R30, commit `1211aaf`, whose layout commit
-`4e6b52c` builds). Records of every run are in [runs/](runs/README.rst).
+(run R28, commit `095521b`) and release 1.2 (run R34, commit `afe0ae8`, whose layout commit
+`1efa5c4` builds). Records of every run are in [runs/](runs/README.rst).
 
-| Target | Limit | R21 (release 1.0) | R28 (release 1.1) | R30 (release 1.2) | State |
+| Target | Limit | R21 (release 1.0) | R28 (release 1.1) | R34 (release 1.2) | State |
 |---|---|---|---|---|---|
 | Bench, all eleven runs (RTL) | pass | 16 of 16 items | 16 of 16 | 16 of 16 | closed |
 | bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | 100.0 | 100.0 | closed |
@@ -175,39 +179,39 @@ The targets are listed below against release 1.0 (run R21, commit `f531fd1`), re
 | Clock-domain crossings | listed and structured | 12 of 12 | 12 of 12 | 12 of 12 | closed |
 | Die area, square at 53% | 8,996,000 to 9,261,000 um2 | 9,127,166 um2 (3,021.12 um) | same | same | closed |
 | Core utilization, routed | 53% +- 1 | 53.7% (placed 51.5%) | 53.7% (placed 51.5%) | 53.7% (placed 51.7%), spares counted | closed |
-| Setup, all modes and corners | >= 0 | -0.030 ns (formatter 1 FIFO, slow) | 0.210 ns (R26: -0.012 ns) | 0.109 ns (CORDIC stage 4 register, slow) | closed |
-| Hold, all modes and corners | >= 0 | 0.058 ns | 0.054 ns | 0.111 ns | closed |
+| Setup, all modes and corners | >= 0 | -0.030 ns (formatter 1 FIFO, slow) | 0.210 ns (R26: -0.012 ns) | 0.064 ns (CORDIC stage 4 register, slow; R30: 0.109 ns) | closed |
+| Hold, all modes and corners | >= 0 | 0.058 ns | 0.054 ns | 0.112 ns | closed |
 | Clocks: port skew, clock-pin slew | pass | 33 of 33 | 33 of 33 | 33 of 33 | closed |
-| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.754 ns / 0.798 ns | 2.463 ns / 0.465 ns | 2.464 ns / 0.487 ns (R29: 0.658 ns) | closed |
+| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.754 ns / 0.798 ns | 2.463 ns / 0.465 ns | 2.481 ns / 0.494 ns (R29: 0.658 ns) | closed |
 | Slew, capacitance, fanout | pass | 28 of 28 | 28 of 28 | 28 of 28 | closed |
 | Opens (routing, parasitics, LVS) | none | 9 clock nets open | none | none | closed |
 | Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off counts the kit's bond pads | same | same, tried again | open (tool) |
-| Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV) | 0.725% (VDD, 7.83 mV); 9.79 mV at 1.25x, 54.7% margin to 2% | 0.736% (VDD, 7.95 mV); 9.93 mV at 1.25x, 54.0% margin to 2% | closed |
-| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, VDD 30.2%, VSS 11.7% | VSS Metal1 rail -0.9% (4 pieces), VDD 21.9%, every other layer and via passes | open (tool: solver's pin model) |
-| Metal1 rails on their own metal at 1.25x (own rail check, stands in) | 0.42 mA/um | not run | not run | pass, VDD margin 53.4%, VSS 38.5% | closed |
+| Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV) | 0.725% (VDD, 7.83 mV); 9.79 mV at 1.25x, 54.7% margin to 2% | 0.613% (VDD, 6.62 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | closed |
+| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, VDD 30.2%, VSS 11.7% | pass, VDD margin 13.8%, VSS 15.6% (R30, 6 um TopMetal2 straps: VSS -0.9%) | closed |
+| Metal1 rails on their own metal at 1.25x (own rail check) | 0.42 mA/um | not run | not run | pass, VDD margin 51.6%, VSS 47.7% | closed |
 | DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | pass | pass, 863 rules, 0 markers | closed |
 | LVS | pass | 23 of 24 (opens) | 24 of 24 | 24 of 24 | closed |
 | Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | same | same | closed |
 | Four-state reset simulation (own check) | no unknown output | pass | pass | pass | closed |
 | SRAM read capture register to its macro pins (specification section 10.2) | 50 um | not measured | 315 of 512 past, worst 706 um | all 512 within 47.6 um | closed |
-| Worst SRAM read slack at slow: after detailed route / after the ECO stage | >= 0 | not measured | 0.006 ns / 0.210 ns | 0.686 ns / 0.681 ns | closed |
+| Worst SRAM read slack at slow: after detailed route / after the ECO stage | >= 0 | not measured | 0.006 ns / 0.210 ns | 0.679 ns / 0.675 ns | closed |
 | Spare cells for metal-only changes | in every band with logic | none | none | 892 in 69 groups, all 7 bands with logic | closed |
 
 The routing check's top-layer item counts the 72 signal pad nets that the kit's bond pad joins
 to its I/O cell on TopMetal2; it stays open in signoff/pending as a fault of the check, and the
 project's route-layers check stands in for it and passes. The supply EM check reads its
 currents from the sign-off run's static solver, whose model joins each cell's supply pin to
-every rail node under it at 1 mOhm, so the Metal1 rails carry lateral current that their metal
-does not (runs/r31_skew_em_trace.rst). Its Metal1 rail figure stays open in signoff/pending as a
-fault of that model, with a reason that starts with 'tool:', and the project's rail check
-(`make rail-em`), which solves each rail on its own metal, stands in for it and passes.
+every rail node under it at 1 mOhm, so the Metal1 rails carry a share of the mesh's lateral
+current (runs/r31_skew_em_trace.rst); with 16 um TopMetal2 straps those currents meet the
+limit (runs/r33_topmetal2_width.rst), and the rail check, which solves each rail on its own
+metal, passes as well.
 
 ## 3 RTL freeze
 
 The RTL is frozen at commit `a5254ca`: `rtl/` and `design.json` are unchanged since, and no
 routed run or test has called for a change to it. The loop_ki_shift0 survivor of the mutant
-runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R30
-holds 1,067,011 um2 of standard cells, spares included, and 1,801,229 um2 of SRAMs on a
+runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R34
+holds 1,066,991 um2 of standard cells, spares included, and 1,801,229 um2 of SRAMs on a
 5,336,793 um2 core.
 
 ## 4 Use
@@ -228,8 +232,9 @@ placed database, and the floorplan check with its self-test.
 
 `make signoff` rebuilds every result from committed files: the layout from synthesis through
 the ECO stage to the filled GDS, the whole sign-off run, the project's own checks and the
-hand-off views. It took 2 h 24 min in R21, 3 h 15 min in R28 (beside another run) and
-2 h 56 min in R30 (beside two development runs) at `NUM_THREADS=8 SIGNOFF_JOBS=14`, and
+hand-off views. It took 2 h 24 min in R21, 3 h 15 min in R28 (beside another run),
+2 h 56 min in R30 (beside two development runs) and 2 h 22 min in R34 (beside the CI run for
+its first 23 minutes) at `NUM_THREADS=8 SIGNOFF_JOBS=14`, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures. Each
 stage can be run alone (`make place`, `make route`, `make eco`, `make gds`), and a stage reruns
 only when the content of its inputs changes. `build/` is a link to a folder outside the
@@ -262,9 +267,9 @@ faster than the slow one, and an empty view. The folder holds the files listed b
 | das_chip.slow.spef, das_chip.typ.spef, das_chip.fast.spef | routed parasitics, capacitance scaled by 1.12 at slow and 0.88 at fast |
 | das_chip_func.sdc, das_chip_capture.sdc, das_chip_shift.sdc | each mode's constraints as the final stage applies them |
 | reports/ | IR drop report with the VDD drop map, supply EM report and rail EM report, each with its verdict |
-| README.txt | every file with its size, SHA-256 and contents, the commit of the hand-off scripts and the sign-off run (`make handoff HANDOFF_RUN=R30`) |
+| README.txt | every file with its size, SHA-256 and contents, the commit of the hand-off scripts and the sign-off run (`make handoff HANDOFF_RUN=R34`) |
 
-In release 1.2 the manifest names commit `1211aaf` and run R30; in release 1.1 it named
+In release 1.2 the manifest names commit `afe0ae8` and run R34; in release 1.1 it named
 `095521b` and R28.
 
 ## 6 Layout of the repository
