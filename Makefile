@@ -246,3 +246,4 @@ include scripts/handoff.mk
 
 .PHONY: FORCE
 FORCE:
+include eco/revision_b/revision_b.mk
