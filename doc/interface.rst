@@ -14,6 +14,12 @@ forwarded clock, and the host configures it through an SPI slave. This
 document gives everything that is seen at the pads. The design behind it is
 described in the specification.
 
+Two revisions are covered. Revision A is releases 1.0 to 1.2, and revision B
+is release 1.3, a change of release 1.2 in the metal layers alone. They differ
+at the pads in two points, the value of ID (section 3.1) and
+``pulse_gate[0]`` when GATE_WIDTH is Pe or more (section 4.2). Every rule
+that names no revision holds for both.
+
 =======
 1 Ports
 =======
@@ -134,7 +140,7 @@ sticky.
 =============  ===========  ==========  ======================  ======
 Address        Name         Access      Bits                    Reset
 =============  ===========  ==========  ======================  ======
-0x00           ID           RO          [15:0] 0xDA52           0xDA52
+0x00           ID           RO          [15:0] revision code    fixed
 0x01           COMMAND      WO          [6:0], reads 0          0x0000
 0x02           STATUS       RO, W1C     [10:0]                  0x0000
 0x08           CHAN_EN      W           [1:0]                   0x0000
@@ -154,6 +160,16 @@ Address        Name         Access      Bits                    Reset
 0x20           MEM_ADDR     RW          [13:12], [10:0]         0x0000
 0x21 to 0x24   MEM_DATA0-3  RW          [15:0]                  0x0000
 =============  ===========  ==========  ======================  ======
+
+ID holds a fixed code by which the host tells the revisions apart. The codes
+are listed below.
+
+==========  ============  ======
+Revision    Releases      ID
+==========  ============  ======
+A           1.0 to 1.2    0xDA52
+B           1.3           0xDA53
+==========  ============  ======
 
 Bit c of CHAN_EN enables channel c. A working register reads back exactly
 the bits written. BIN_COUNT is clamped to 16 to 1536 when the ADC domain takes
@@ -253,15 +269,56 @@ the rising ``adc_clk`` edges at which k advances.
 edges and rises on the falling edge just before each pair boundary. The gates
 are registered and change only at pair boundaries, so at the pins they change
 about 5 ns after ``pulse_clk`` rises, and a receiver samples them on the rising
-edge of ``pulse_clk``. The gates follow the pair counter:
+edge of ``pulse_clk``. The gates follow the pair counter k, with W and D
+from the configuration that the ADC domain holds in that period:
 
-* ``pulse_gate[0]`` is 1 for pairs k from 0 to W - 1.
+* ``pulse_gate[0]`` is 1 for pairs k from 0 to W - 1. In revision B it is
+  also held at 0 in the last pair of every period (k = Pe - 1), so its width
+  is min(W, Pe - 1) pairs.
 * ``pulse_gate[1]`` is 1 for pairs k from D to D + W - 1 that lie below Pe.
   It does not run into the next pulse.
 * W = 0 keeps both gates low, with the timing unchanged.
 
-W must be less than Pe for ``pulse_gate[0]`` to mark each pulse start.
 ``pulse_clk`` and both gates are 0 while the ADC domain is in reset.
+
+The level of ``pulse_gate[0]`` in each pair k of a period is listed below. The
+gate rises at a pulse start only when it was 0 in the last pair of the
+period before. W at or above Pe needs Pe of 255 or less, because W has 8 bits.
+
+===========  ========  ===========  ===========  ==========================================
+W            Revision  Pairs at 1   Pairs at 0   Rises at the pulse start
+===========  ========  ===========  ===========  ==========================================
+0            A, B      none         0 to Pe - 1  never
+1 to Pe - 2  A, B      0 to W - 1   W to Pe - 1  every pulse
+Pe - 1       A, B      0 to Pe - 2  Pe - 1       every pulse
+Pe to 255    A         0 to Pe - 1  none         only after a period that ended at 0
+                                                 (sections 4.5 and 4.6)
+Pe to 255    B         0 to Pe - 2  Pe - 1       every pulse
+===========  ========  ===========  ===========  ==========================================
+
+With W below Pe the two revisions drive the same levels in every cycle. In
+revision A ``pulse_gate[0]`` marks each pulse start for W from 1 to Pe - 1,
+and in revision B for every W from 1 to 255. GATE_WIDTH reads back the value
+written in both revisions, so the width driven at the pin is not visible to
+the host.
+
+``pulse_gate[1]`` is the same in both revisions. Its level in each pair k of
+a period is listed below.
+
+===========  ===========  ===========  ==========================================
+D            D + W        Pairs at 1   Rises
+===========  ===========  ===========  ==========================================
+any          W = 0        none         never
+0 to Pe - 1  below Pe     D to D+W-1   at pair D of every period
+1 to Pe - 1  Pe or more   D to Pe - 1  at pair D of every period
+0            Pe or more   0 to Pe - 1  only after a period that ended at 0
+Pe or more   any          none         never
+===========  ===========  ===========  ==========================================
+
+With W at or above Pe and D from 1 to Pe - 1, ``pulse_gate[1]`` is
+therefore 1 from pair D to the end of every period and falls at the pulse
+start. With D = 0 it is 1 in every pair and has no edge after its first
+rise, and with D at or above Pe it stays 0.
 
 4.3 Sample indexing
 -------------------
@@ -281,6 +338,11 @@ E + 1                               sample 0 captured
 E + 2                               sample 1 captured, boundary of pair 1
 E + 1 + n                           sample n captured
 ==================================  =============================================
+
+With W = 0, and in revision A with W at or above Pe, ``pulse_gate[0]`` does
+not rise at every pulse start. The pulse starts then follow each other every
+2Pe rising ``adc_clk`` edges from the last edge E or from the first pulse
+start after a reset (section 4.5).
 
 In a simulation without pad delays, ``pulse_gate[0]`` rises just after edge E
 and sample 0 is driven before edge E + 1. The ADC data are sampled on every
@@ -310,9 +372,85 @@ state of every bin starts from zero (phase, frequency and lock count 0).
 4.5 After an ADC-domain reset
 -----------------------------
 
-The pair counter and the pulse number restart at 0 and the gates are low. The
-first pulse start, with ``pulse_gate[0]`` rising, comes Pe pairs after the
-reset is released. Samples are dropped until that pulse start.
+The pair counter and the pulse number restart at 0 and the gates are low.
+The ADC domain is released at a rising ``adc_clk`` edge R, the second after
+``rst_n`` rises or after the ADC_RESET pulse ends (section 8), and loads
+the shadow, which sets Pe and W. The counter then runs through one period of Pe pairs
+with both gates low, and the first pulse start is edge R + 2Pe, where the
+``pulse_gate[0]`` register rises if W is 1 or more. After ``rst_n`` the
+shadow holds its reset values (Pe = 64, W = 4), so the gate first rises at
+the 130th rising ``adc_clk`` edge after ``rst_n`` rises. The end of an
+ADC_RESET pulse is timed by ``core_clk``, so a testbench can place R only to
+within one ``adc_clk`` cycle. Samples are dropped until the first pulse
+start.
+
+The first pulse after a reset is the same in both revisions up to pair
+Pe - 2. With W at or above Pe, revision B drives ``pulse_gate[0]`` to 0 in
+pair Pe - 1 and revision A keeps it at 1, as in every later period.
+
+4.6 Settings changed by APPLY
+-----------------------------
+
+The ADC domain takes a pending apply only in the last pair of a period
+(k = Pe - 1), and every setting changes at the pulse start E that ends that
+pair. The apply request crosses from ``core_clk`` through a two-flop
+synchroniser, and it is taken when the synchroniser output has changed by
+edge E - 2, the boundary of pair Pe - 1. The ADC domain then copies the
+shadow at edge E - 1 and returns the acknowledge, and the pulse that starts
+at edge E is the first with the new settings. A request that leaves the
+synchroniser later is taken in the last pair of the next period. The host
+cannot time the request to an ``adc_clk`` edge, so for an APPLY that arrives
+near the end of a period a testbench must accept either of the two pulse
+starts.
+
+P, O, N, W, D, the channel enables and the NCO steps all change together at
+E. The gates of pair Pe - 1 before E still follow the old W, D and Pe, so
+revision B holds ``pulse_gate[0]`` at 0 there. Pair 0 at E follows the new W
+and D, and the counter wraps at the new Pe from E on, so the first period
+after the apply has exactly the new Pe pairs. An apply that shortens the
+period never cuts one short, and this holds as well when the new Pe lies
+below W.
+
+The example below starts from P = 64, O = 0, N = 16, W = 40 and D = 8, and
+applies P = 16 with the other settings unchanged, so Pe falls from 64 to 16,
+below W.
+
+=================  ====  ====================  ====================  ====================
+Periods            Pe    pulse_gate[0], A      pulse_gate[0], B      pulse_gate[1]
+=================  ====  ====================  ====================  ====================
+Up to E            64    1 for k = 0 to 39     1 for k = 0 to 39     1 for k = 8 to 47
+From E on          16    1 in every pair       1 for k = 0 to 14     1 for k = 8 to 15
+=================  ====  ====================  ====================  ====================
+
+In both revisions ``pulse_gate[0]`` rises at E, because it is 0 in pair 63
+before it. Revision A then holds it at 1 with no further edge, and revision B
+rises at every later pulse start, 32 ``adc_clk`` cycles apart. In the reverse
+change, from W at or above Pe to W below it, revision A has no rising edge at
+E because the gate is 1 in the pair before, and revision B rises there as
+usual.
+
+4.7 Limit cases of the gate width
+---------------------------------
+
+The gate widths at the ends of the range give the ``pulse_gate[0]`` levels
+listed below.
+
+===================  ==========================================  ==========================================
+Case                 Revision A                                  Revision B
+===================  ==========================================  ==========================================
+W = 0                0 in every pair, no edge marks the pulse    as revision A
+                     start
+W = Pe - 1           1 for k = 0 to Pe - 2, 0 in pair Pe - 1     as revision A
+                     (20 ns), rises at every pulse start
+W = 255, Pe = 16     1 in every pair after the first rise        1 for k = 0 to 14 (300 ns), 0 in pair 15
+                                                                 (20 ns), rises every 320 ns
+===================  ==========================================  ==========================================
+
+W = Pe - 1 is the widest gate on which the revisions agree, and the widest
+that revision B drives. Pe = 16 is the shortest period and needs P of 16 or
+less, O = 0 and N of 16 or less, since N below 16 is taken as 16. With
+W = 255 at that period ``pulse_gate[1]`` is 1 for k from D to 15 in both
+revisions, in every pair for D = 0 and never for D of 16 or more.
 
 ==============
 5 Output buses
@@ -403,7 +541,8 @@ registers in the core. They reach the ADC domain by this protocol:
 2. The host writes COMMAND.APPLY. The core copies every working register to
    the shadow and sets APPLY_PENDING.
 3. At its next pulse start the ADC domain copies the shadow into its own
-   configuration, and that pulse is the first to use the new settings.
+   configuration, and that pulse is the first to use the new settings
+   (section 4.6 gives the edges).
 4. APPLY_PENDING returns to 0 a few core cycles later. The host polls it before
    the next APPLY.
 
