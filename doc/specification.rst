@@ -1247,3 +1247,97 @@ The spare flops are not in the scan chains. They hold no state that a test
 could observe, since their outputs drive nothing, and a flop stitched into a
 chain would have to be cut out of it by the metal change that uses it. The
 floorplan check leaves them out of its scan flop counts by their names.
+
+12.7 Revision B
+---------------
+
+Revision B (release 1.3) is a metal-only change of release 1.2 (run R34)
+made through its spare cells. It changes two functions, and the interface
+specification, sections 3.1 and 4.2, gives both at the pins:
+
+* ``pulse_gate[0]`` is held at 0 in the last pair of every period
+  (k = Pe - 1), so it rises at every pulse start whatever GATE_WIDTH holds.
+  Its width becomes min(W, Pe - 1) pairs, and with W below Pe every output is
+  unchanged in every cycle. ``pulse_gate[1]`` is unchanged.
+* ID reads 0xDA53, where releases 1.0 to 1.2 read 0xDA52.
+
+In the RTL, ``das_capture`` clears ``gate0_next`` whenever the next value of
+``pair_last_q`` is 1, and ``das_regs`` takes the new ``CHIP_ID``. The sources
+in ``rtl`` stay at release 1.2, and the change is kept as a patch to a copy.
+
+The netlist change keeps every register name, and each net it touches is
+found from a register pin. The two edits are listed below.
+
+==================================  =============================================  =====
+Register D pin                      New logic                                      Gates
+==================================  =============================================  =====
+u_core.u_capture.pulse_gate_q[0]    mux2 with S on the D net of pair_last_q,       1
+                                    A0 on the old D net and A1 on a spare tie-low
+u_core.u_regs.rd_data[0]            mux2 with S on t, A0 on the old D net and A1   10
+                                    on t, so D is the old D or t
+==================================  =============================================  =====
+
+The term t is rd_event & dp_rst_n & (rd_addr == 0). It is 1 only for a read
+of ID outside a core reset, and since bit 0 of 0xDA52 is 0 it turns the value
+into 0xDA53, while a read during a core reset still returns 0x0000. Its
+gates are listed below, with a0 to a6 the Q nets of the SPI holding
+register ``u_core.u_spi.rd_addr[6:0]``.
+
+======  =====================================  ==========================================
+Term    Gate                                   Inputs
+======  =====================================  ==========================================
+n01     nor2                                   a0, a1
+n23     nor2                                   a2, a3
+n45     nor2                                   a4, a5
+m       nand2                                  n01, n23
+w       nor2                                   m, a6
+zb      nand2                                  w, n45
+e       xor2                                   Q of u_sync_rd.stage2_q, Q of
+                                               rd_toggle_seen (rd_event)
+erb     nand2                                  e, dp_rst_n
+t       nor2                                   zb, erb
+======  =====================================  ==========================================
+
+The 11 gates come from the nearest spare groups, and an a21oi_1 with A1 and
+A2 joined serves as a nor2 where a group's nor2_1 is already taken. The
+rd_addr nets cross from clk_spi on the read request crossing of section 4.2,
+held from the toggle until the next read frame, so the decode adds no
+crossing. dp_rst_n is the output net of the test-bypass multiplexer of
+``u_rst_core_dp``. No cell is added, removed or moved, and the scan chains,
+clock tree and reset trees are untouched. The used spares are combinational
+and lie outside the chains, so no chain changes.
+
+The stage follows section 12.5 on a copy of release 1.2's final database,
+and ``eco/revision_b/metal_eco.tcl`` carries it out. It clears dont_touch on
+the used spares and their tie nets, reconnects the pins inside
+``global_route -start_incremental`` and ``global_route -end_incremental``,
+removes the wires of every touched net, routes them with ``detailed_route``
+and writes the database. The layout is then streamed with seal ring and fill
+and extracted. The sources are prepared by ``make revision-b-src``, which
+copies ``rtl``, ``tb`` and ``model`` into ``build/das_chip_revision_b/src``,
+applies the patches of ``eco/revision_b`` there and writes the copy's
+testbench cases from the patched model.
+
+Sign-off uses the configuration ``signoff/das_chip_revision_b.toml``. Its
+frozen table starts from release 1.2's final database and keeps the ports,
+pins, pin order, outline, clock tree and base layers, so the change is
+confined to Metal1 to Metal5 and their vias. The equivalence check compares
+the final netlist with a synthesis of the patched RTL, and the RTL check
+reads the patched RTL. The project's checks run as for a release: scan shift
+simulation on the final netlist, reset simulation, clock insertion and skew,
+floorplan and spares, route layers, supply EM, rail EM, IR report and
+hand-off.
+
+The targets of the change and the figures of its run are listed below.
+
+=============================  ==========  ======================
+Figure                         Limit       Measured
+=============================  ==========  ======================
+Cells added, removed, moved    0           (figure from run R35)
+Spare gates used               11          (figure from run R35)
+Nets rerouted                  40          (figure from run R35)
+Worst setup slack, slow        0 ns        (figure from run R35)
+Worst hold slack, fast         0 ns        (figure from run R35)
+=============================  ==========  ======================
+
+The stage fails on any count of spare gates other than 11.
