@@ -467,8 +467,59 @@ band, the centre and the cells of each group, and the count of each cell type
 in each band. Every spare instance and net is named ``spare_`` and its group,
 so a group's cells can be found in the database and in the netlist by name.
 
+============
+10 Revisions
+============
+
+Revision B (release 1.3) is release 1.2 changed in the metal and via layers
+alone, through its spare cells (specification, section 12.7). It keeps the
+die, pads, pinout, clocks and board timing of sections 1 to 3. At the pins
+it differs from revision A (releases 1.0 to 1.2) in the ID register and in
+``pulse_gate[0]``.
+
+10.1 Identification
+-------------------
+
+The host tells the revisions apart by reading ID (address 0x00) once the
+start-up of section 4.1 has released the core, before it writes the working
+registers. The values it can read are listed below.
+
+=========  ==================================================
+ID read    Meaning
+=========  ==================================================
+0xDA52     Revision A, releases 1.0 to 1.2
+0xDA53     Revision B, release 1.3
+0x0000     No answer, because the core was in reset
+=========  ==================================================
+
+Any other value points to a fault of the SPI link.
+
+10.2 Pulse gate 0
+-----------------
+
+With GATE_WIDTH (W) from 1 to Pe - 1 both revisions drive the same gates in
+every cycle, so a host that keeps W below the effective period Pe sees no
+difference. With W at or above Pe, revision B holds ``pulse_gate[0]`` at 0
+in the last pair of every period (20 ns, one ``pulse_clk`` sample) and
+raises it again at every pulse start, which gives a gate of Pe - 1 pairs.
+Revision A holds the gate at 1 for such a W and gives no rising edge after
+the first. A front end that fires on the rising edge of ``pulse_gate[0]``
+therefore gets one edge per period from revision B for any W from 1 to 255.
+A front end that relied on revision A to hold the gate high without a break
+must keep W below Pe, or accept the low pair in revision B.
+
+GATE_WIDTH reads back the value written in both revisions, so the width
+driven at the pin is not read from the chip but follows from ID, W and Pe.
+``pulse_gate[1]`` is the same in both revisions, and with D = 0
+and W at or above Pe it stays high without an edge. W = 0 keeps both gates
+low in both revisions. The low pair changes the gate at a pair boundary like
+any other gate edge, so it lies within the board timing of section 3. The
+levels in each pair, the first pulse after a reset and the pair at which an
+APPLY takes effect are given in the interface specification, sections 4.2
+and 4.5 to 4.7.
+
 =============
-10 Open items
+11 Open items
 =============
 
 The design is not signed off. The items that stay open after run R34,
