@@ -378,8 +378,9 @@ The ADC domain is released at a rising ``adc_clk`` edge R, the second after
 the shadow, which sets Pe and W. The counter then runs through one period of Pe pairs
 with both gates low, and the first pulse start is edge R + 2Pe, where the
 ``pulse_gate[0]`` register rises if W is 1 or more. After ``rst_n`` the
-shadow holds its reset values (Pe = 64, W = 4), so the gate first rises at
-the 130th rising ``adc_clk`` edge after ``rst_n`` rises. The end of an
+shadow holds its reset values (Pe = 64, W = 4), so in a simulation without
+pad delays the gate first rises at the 130th rising ``adc_clk`` edge after
+``rst_n`` rises. The end of an
 ADC_RESET pulse is timed by ``core_clk``, so a testbench can place R only to
 within one ``adc_clk`` cycle. Samples are dropped until the first pulse
 start.
