@@ -51,10 +51,11 @@ PLACE_INPUTS     := $(FLOW_COMMON) flow/place.tcl $(SDC_FILES) $(BUILD_DIR)/3_1_
 
 # A stage's stamp holds the digest of its inputs' contents and of its
 # settings. It is rewritten only when that digest changes, so a stage
-# reruns on a change of content and never on a date alone.
+# reruns on a change of content and never on a date alone. A fourth
+# argument puts the stamp in another folder.
 define stamp_rule
-$(STAMP_DIR)/$(1).sha256: $(2) FORCE
-	@mkdir -p $(STAMP_DIR)
+$(or $(4),$(STAMP_DIR))/$(1).sha256: $(2) FORCE
+	@mkdir -p $(or $(4),$(STAMP_DIR))
 	@{ sha256sum $(2); echo "$(3)" | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
@@ -66,15 +67,16 @@ $(eval $(call stamp_rule,pdn,$(PDN_INPUTS),$(STAGE_SETTINGS)))
 $(eval $(call stamp_rule,global_place,$(GP_INPUTS),$(STAGE_SETTINGS)))
 $(eval $(call stamp_rule,place,$(PLACE_INPUTS),$(STAGE_SETTINGS)))
 
-# Each stage writes its log and its run time, and fails with its tool
+# Each stage writes its log and its run time, in LOG_DIR or in the
+# folder of its third argument, and fails with its tool
 define run_stage
-	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@mkdir -p $(or $(3),$(LOG_DIR)) $(REPORT_DIR)
 	@echo "$(1): running"
 	@start=$$(date +%s); \
-	$(2) > $(LOG_DIR)/$(1).log 2>&1; status=$$?; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOG_DIR)/$(1).time; \
-	tail -n 3 $(LOG_DIR)/$(1).log; \
-	if [ $$status -ne 0 ]; then echo "$(1): FAILED, see $(LOG_DIR)/$(1).log"; fi; \
+	$(2) > $(or $(3),$(LOG_DIR))/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(or $(3),$(LOG_DIR))/$(1).time; \
+	tail -n 3 $(or $(3),$(LOG_DIR))/$(1).log; \
+	if [ $$status -ne 0 ]; then echo "$(1): FAILED, see $(or $(3),$(LOG_DIR))/$(1).log"; fi; \
 	exit $$status
 endef
 
@@ -217,17 +219,31 @@ OWN_CHECKS       := scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
                     check-floorplan-routed route-layers route-layers-selftest \
                     supply-em supply-em-selftest rail-em rail-em-selftest ir-report ir-report-selftest
 
-# The own checks and the hand-off views run even when the command finds
-# an item open, and the target fails if any of them failed
+# The two sign-off runs go side by side: release 1.2's starts on its
+# GDS while revision B's stage, which reads release 1.2's final
+# database, builds its own. The own checks and the hand-off views of
+# each layout run even when the command finds an item open, and the
+# target fails if any of them failed.
 signoff: gds
+	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/das_chip || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/das_chip \
+		> $(SIGNOFF_OUT)/das_chip.log 2>&1 & base_run=$$!; \
+	if $(MAKE) revision-b-synth revision-b-gds; then \
+		$(MAKE) revision-b-signoff-run > $(SIGNOFF_OUT)/das_chip_revision_b.log 2>&1 || status=1; \
+	else \
+		status=1; \
+	fi; \
+	wait $$base_run || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/das_chip.log $(SIGNOFF_OUT)/das_chip_revision_b.log; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) handoff handoff-selftest || status=1; \
+	$(MAKE) revision-b-checks || status=1; \
+	$(MAKE) revision-b-handoff || status=1; \
 	exit $$status
 
 # Everything that runs without a layout
-test: check-model signoff-function reset-sim reset-sim-selftest
+test: check-model signoff-function revision-b-function reset-sim reset-sim-selftest
 
 # The test command that CI runs
 ci: test flow-ci signoff-early
@@ -244,6 +260,7 @@ include scripts/spare_map.mk
 HANDOFF_REPORTS  := $(IR_EM_REPORTS)
 include scripts/handoff.mk
 
+include eco/revision_b/revision_b.mk
+
 .PHONY: FORCE
 FORCE:
-include eco/revision_b/revision_b.mk

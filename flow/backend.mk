@@ -12,8 +12,8 @@ KIT_KLAYOUT      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SRAM_MASTER      := RM_IHPSG13_1P_512x64_c2_bm_bist
 SEAL_MARGIN      := $(shell sed -n 's/^set io_sealring *\([0-9.]*\).*/\1/p' flow/config.tcl)
 
-# The seal ring follows the die of the streamed DEF
-DIE_SIZE          = $(shell awk '/^UNITS DISTANCE/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(BUILD_DIR)/6_final.def)
+# The seal ring follows the die of the streamed DEF in folder $(1)
+die_size          = $(shell awk '/^UNITS DISTANCE/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(1)/6_final.def)
 
 LAYOUT_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                     $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
@@ -75,24 +75,29 @@ $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb ;
 
 # The layer technology lists its LEFs relative to the DEF's folder, or
 # the streamed signal vias go missing with only a warning
-$(BUILD_DIR)/klayout/das_chip.lyt: $(PLATFORM_DIR)/sg13g2.lyt flow/backend.mk
+%/klayout/das_chip.lyt: $(PLATFORM_DIR)/sg13g2.lyt flow/backend.mk
 	@mkdir -p $(dir $@)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
-		--lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD_DIR) \
+		--lef-files $(LAYOUT_LEFS) --reference-dir $* \
 		--map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha256 $(BUILD_DIR)/klayout/das_chip.lyt
+# Stream, seal ring and fill of the final DEF in folder $(1)
+define stream_gds
 	$(call run_stage,6_1_stream,$(KLAYOUT) -zz -rd design_name=$(DESIGN) \
-		-rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(LAYOUT_GDS)" -rd seal_file= \
-		-rd out_file=$(BUILD_DIR)/6_1_stream.gds -rd tech_file=$(BUILD_DIR)/klayout/das_chip.lyt \
-		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py)
+		-rd in_def=$(1)/6_final.def -rd in_files="$(LAYOUT_GDS)" -rd seal_file= \
+		-rd out_file=$(1)/6_1_stream.gds -rd tech_file=$(1)/klayout/das_chip.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py,$(1)/logs)
 	$(call run_stage,6_2_seal,env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
 		$(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-		-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-		-rd input=$(BUILD_DIR)/6_1_stream.gds -rd output=$(BUILD_DIR)/6_2_seal.gds)
+		-rd width=$(call die_size,$(1)) -rd height=$(call die_size,$(1)) \
+		-rd input=$(1)/6_1_stream.gds -rd output=$(1)/6_2_seal.gds,$(1)/logs)
 	$(call run_stage,6_3_fill,$(KLAYOUT_PY) scripts/fill.py \
-		$(BUILD_DIR)/6_2_seal.gds $@ $(DESIGN) $(SEAL_MARGIN))
+		$(1)/6_2_seal.gds $(1)/6_final.gds $(DESIGN) $(SEAL_MARGIN),$(1)/logs)
+endef
+
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha256 $(BUILD_DIR)/klayout/das_chip.lyt
+	$(call stream_gds,$(BUILD_DIR))
 
 # Density by the kit's own deck on the filled GDS
 .PHONY: density
