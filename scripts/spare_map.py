@@ -13,7 +13,7 @@ from collections import OrderedDict, defaultdict
 BAND_ORDER = ["south_strip", "south_channel", "engine_band", "north_channel",
               "north_strip", "west_strip", "east_strip", "gap"]
 
-FIELDS = 10
+FIELDS = 11
 
 # Picture colours (RGB)
 BACKGROUND = (255, 255, 255)
@@ -40,7 +40,7 @@ def read_objects(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != FIELDS:
                 raise MapError(f"{path}:{number}: {len(fields)} fields, expected {FIELDS}")
-            kind, name, group, master, x0, y0, x1, y1, band, clock = fields
+            kind, name, group, master, x0, y0, x1, y1, band, clock, output = fields
             try:
                 box = tuple(float(value) for value in (x0, y0, x1, y1))
             except ValueError:
@@ -51,7 +51,7 @@ def read_objects(path):
                 srams.append((name, box))
             elif kind == "spare":
                 spares.append(dict(name=name, group=group, master=master, box=box,
-                                   band=band, clock=clock))
+                                   band=band, clock=clock, output=output))
             else:
                 raise MapError(f"{path}:{number}: unknown kind {kind}")
     if core is None:
@@ -104,7 +104,8 @@ def write_rst(path, source, run, picture, spares, groups):
     bands = sorted({spare["band"] for spare in spares}, key=band_key)
     count = defaultdict(int)
     for spare in spares:
-        count[(spare["band"], spare["master"])] += 1
+        if spare["output"] == "-":
+            count[(spare["band"], spare["master"])] += 1
 
     lines = [
         "..  ------------------------------------------------------------------",
@@ -121,6 +122,15 @@ def write_rst(path, source, run, picture, spares, groups):
         "in micrometres from the core's lower-left corner, and each group's",
         "position is the centre of its cells.",
         "",
+    ]
+    used = [spare for spare in spares if spare["output"] != "-"]
+    if used:
+        lines += [
+            f"{len(used)} of the cells are in use by a metal-only change. They are",
+            "listed in section 4, and the counts of section 2 give the cells left.",
+            "",
+        ]
+    lines += [
         "1 Map",
         "=====",
         "",
@@ -131,8 +141,8 @@ def write_rst(path, source, run, picture, spares, groups):
         "2 Count by cell type and band",
         "=============================",
         "",
-        "The count of spare cells of each type in each band of the floorplan is",
-        "listed below.",
+        "The count of free spare cells of each type in each band of the floorplan",
+        "is listed below.",
         "",
     ]
     header = ["Cell"] + bands + ["Total"]
@@ -167,6 +177,23 @@ def write_rst(path, source, run, picture, spares, groups):
         rows.append([group["name"], group["band"], f"{group['x']:.1f}", f"{group['y']:.1f}",
                      cells, ", ".join(sorted(set(clocks))) or "-"])
     lines += table(["Group", "Band", "x (um)", "y (um)", "Cells", "Flop clocks"], rows)
+    if used:
+        lines += [
+            "",
+            "4 Cells in use",
+            "==============",
+            "",
+            "Each spare cell that drives a net is listed below with its group, its",
+            "centre and the net of its output.",
+            "",
+        ]
+        rows = []
+        for spare in sorted(used, key=lambda item: item["name"]):
+            x = (spare["box"][0] + spare["box"][2]) / 2
+            y = (spare["box"][1] + spare["box"][3]) / 2
+            rows.append([spare["name"], short_master(spare["master"]), spare["group"],
+                         f"{x:.1f}", f"{y:.1f}", spare["output"]])
+        lines += table(["Cell", "Type", "Group", "x (um)", "y (um)", "Output net"], rows)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -47,14 +47,14 @@ proc um_y {value} {
 # ------------------------------------------------------------------
 
 set out [open $::env(SPARE_MAP_OUT) w]
-puts $out [join [list core - - - [um_x [$core xMin]] [um_y [$core yMin]] [um_x [$core xMax]] [um_y [$core yMax]] - -] "\t"]
+puts $out [join [list core - - - [um_x [$core xMin]] [um_y [$core yMin]] [um_x [$core xMax]] [um_y [$core yMax]] - - -] "\t"]
 set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set box    [$inst getBBox]
     if {$master eq $sram_master} {
         puts $out [join [list sram [$inst getName] - $master \
-            [um_x [$box xMin]] [um_y [$box yMin]] [um_x [$box xMax]] [um_y [$box yMax]] - -] "\t"]
+            [um_x [$box xMin]] [um_y [$box yMin]] [um_x [$box xMax]] [um_y [$box yMax]] - - -] "\t"]
         continue
     }
     if {![regexp {^(spare_g[0-9]+)_} [$inst getName] match group]} {
@@ -66,9 +66,18 @@ foreach inst [$block getInsts] {
     if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
         set clock [[$clock_pin getNet] getName]
     }
+
+    # A spare in use drives a net from its output
+    set output -
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL" &&
+            [$iterm getNet] ne "NULL" && ![string match tie* [string range $master 7 end]]} {
+            set output [[$iterm getNet] getName]
+        }
+    }
     puts $out [join [list spare [$inst getName] $group $master \
         [um_x [$box xMin]] [um_y [$box yMin]] [um_x [$box xMax]] [um_y [$box yMax]] \
-        [band_at $boxes $x $y] $clock] "\t"]
+        [band_at $boxes $x $y] $clock $output] "\t"]
     incr spares
 }
 close $out

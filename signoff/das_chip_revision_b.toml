@@ -17,11 +17,12 @@ gds   = "build/das_chip_revision_b/6_final.gds"
 # Frozen layout
 # ------------------------------------------------------------------
 
-# Every cell, filler and diode stays where release 1.2 placed it, so
-# the base layers and Metal1's cell shapes are reused. The change is
-# confined to the routing layers and cuts that its nets take.
+# Every cell, filler and diode stays where release 1.2 placed it, and
+# the top metals and their cuts keep their wiring. The change is routed
+# on Metal1 to Metal5 and Via1 to Via4, which are the masks that
+# revision B renews.
 [frozen]
 start  = "build/das_chip/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "revision B is a metal-only change through spare cells on release 1.2's routed database"

@@ -27,6 +27,10 @@ file mkdir $build_dir $reports_dir
 set ::clock_tree_built 1
 load_stage $base_db
 set_propagated_clock [all_clocks]
+
+# The router keeps the layers of the routed database: a lower top layer
+# stops it at the old guides (DRT-0155), so the change may use every
+# signal layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

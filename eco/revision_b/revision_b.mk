@@ -116,6 +116,7 @@ REVB_OWN_CHECKS  := scan-sim scan-sim-selftest check-clock-insertion route-layer
 
 revision-b-checks: $(REVB_DIR)/6_final.gds
 	@status=0; \
+	$(MAKE) revision-b-mask-diff revision-b-mask-diff-selftest || status=1; \
 	$(REVB_SRC)/scripts/reset_sim/run_reset_sim.sh $(REVB_SRC) $(REVB_DIR)/verification/reset_sim || status=1; \
 	$(REVB_SRC)/scripts/reset_sim/selftest_reset_sim.sh $(REVB_DIR)/verification/reset_sim_selftest || status=1; \
 	CHECK_DB=$(REVB_DIR)/6_final.odb PLACED_REPORT=$(REPORT_DIR)/3_place_check_floorplan.rpt \
@@ -126,3 +127,44 @@ revision-b-checks: $(REVB_DIR)/6_final.gds
 
 revision-b-handoff: $(REVB_DIR)/6_final.gds
 	$(REVB_MAKE) handoff handoff-selftest HANDOFF_RUN=$(REVB_HANDOFF_RUN)
+
+# Spare map of revision B's layout, with the cells in use
+.PHONY: revision-b-spare-map
+
+revision-b-spare-map: $(REVB_DIR)/6_final.odb
+	$(REVB_MAKE) spare-map SPARE_MAP_RUN=$(or $(REVB_HANDOFF_RUN),unnamed)
+
+# ------------------------------------------------------------------
+# Masks
+# ------------------------------------------------------------------
+
+# Release 1.2's GDS and revision B's may differ only on the routing
+# layers and cuts that the change renews
+.PHONY: revision-b-mask-diff revision-b-mask-diff-selftest
+
+REVB_MASKS       := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+MASK_DIFF         = $(KLAYOUT_PY) scripts/mask_diff.py --top $(DESIGN) --map $(PLATFORM_DIR)/sg13g2.map
+
+revision-b-mask-diff: $(REVB_DIR)/6_final.gds
+	@mkdir -p $(REVB_DIR)/reports
+	$(MASK_DIFF) --base $(REVB_BASE)/6_final.gds --revised $< --allowed $(REVB_MASKS) \
+		--report $(REVB_DIR)/reports/mask_diff.rpt
+
+# On two small layouts, one with an extra Activ box and a moved Metal2
+# wire, the check must name Activ's layer and pass the Metal2 change
+MASK_DIFF_BAD    := $(REVB_DIR)/selftest/mask_diff
+
+revision-b-mask-diff-selftest: scripts/mask_diff.py
+	@rm -rf $(MASK_DIFF_BAD)
+	@mkdir -p $(MASK_DIFF_BAD)
+	$(MASK_DIFF) --write-cases $(MASK_DIFF_BAD)
+	@if $(MASK_DIFF) --base $(MASK_DIFF_BAD)/base.gds --revised $(MASK_DIFF_BAD)/revised.gds \
+		--allowed Metal2 --report $(MASK_DIFF_BAD)/report.rpt > $(MASK_DIFF_BAD)/check.log 2>&1; then \
+		echo "revision-b-mask-diff-selftest: FAIL, the added Activ box passed"; exit 1; \
+	elif grep -q "^mask diff: FAIL, 1 layers changed outside the allowed set: layer1 1/0$$" $(MASK_DIFF_BAD)/check.log \
+		&& grep -q "^  Metal2 .* changed$$" $(MASK_DIFF_BAD)/check.log; then \
+		echo "revision-b-mask-diff-selftest: PASS, the added Activ box was caught"; \
+	else \
+		echo "revision-b-mask-diff-selftest: FAIL, the check failed for another reason"; \
+		tail -n 5 $(MASK_DIFF_BAD)/check.log; exit 1; \
+	fi
