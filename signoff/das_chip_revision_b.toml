@@ -26,3 +26,17 @@ start  = "build/das_chip/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "revision B is a metal-only change through spare cells on release 1.2's routed database"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# Revision B's gate 0 with revision A's rule, and revision A's ID code,
+# each planted in the patched copy of the RTL
+[[fault]]
+patch = "eco/revision_b/faults/gate0_last_pair_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/revision_b/faults/chip_id_revision_a.patch"
+fails = "bench"
