@@ -251,3 +251,189 @@ run that covers each.
        cycle. Bench check that the gates change 5 ns after ``pulse_clk``
        rises. Flow and CI floorplan check of the pin sides.
      - Bench and assertion passed, R01. Gates timed against clk_pulse in R07, hold 3.04 ns at fast, no gate path among the setup misses. The limits now hold clk_pulse and the pulse_clk load, and R22's slack items pass with them
+
+==========================
+2 Revision B change plan
+==========================
+
+Revision B holds ``pulse_gate[0]`` low in the last pair of every period, so
+that it rises at every pulse start for any W above 0, and ID reads 0xDA53. The
+change is made in metal with 11 spare gates on release 1.2's routed database.
+Its change plan and RTL patch were reviewed in the same way as the first
+plan, on the patched copy of the RTL, on release 1.2's netlist and on the
+routed database of R30, which has the same synthesis and placement as R34.
+
+The review runs are not kept in the repository. The bench ran all eleven cases
+on the patched copy (Icarus), and the reset simulation ran on the same copy. A
+capture-unit testbench ran the release 1.2 and revision B units side by side
+under random APPLYs, ADC-domain resets and crossing resets, over four seeds of
+one million ADC cycles (65,081 pulse starts), and a directed run worked the
+widths and periods named below. Yosys proved the plan's gate formulas against
+the patched RTL register by register (``equiv_simple`` and ``equiv_induct``).
+OpenROAD timed R30's database with its extracted parasitics at slow and fast,
+in func and capture modes. The timing figures are taken before the change, so
+the delay of the new wires is an estimate. The metal-only stage was not built,
+so the crossings check, the scan shift simulation and the sign-off run of a
+revision B netlist were not run.
+
+2.1 Findings
+------------
+
+The faults found in the plan are listed below. Each stays open until the plan
+is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 27 16 14
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - The model patch is empty, so the model keeps the ID reset value 0xDA52
+       and the cases generated in the patched copy expect it. On the patched
+       RTL, spi_frames fails at command 0 and reset_pin at command 19
+       (``register 00 read da53, expected da52``). The other nine runs pass.
+       The bench check of the revision B sign-off therefore fails.
+     - Moderate
+     - The model patch sets the ID reset value of the host program builder
+       to 0xDA53, and the copy's cases are generated from it.
+     - Bench runs spi_frames and reset_pin on the patched copy.
+     - Open
+   * - B2
+     - The reset simulation, one of the project's own checks in the plan,
+       compares ID with 0xDA52 in its own testbench, which the revision B
+       make file neither copies nor patches. On the patched RTL it fails
+       (``ERROR at 3183.3 ns: ID reads da53``) and otherwise ends with no
+       unknown output.
+     - Moderate
+     - A revision B patch of the reset simulation's testbench expects
+       0xDA53, and ``make reset-sim`` runs on the patched copy.
+     - Reset simulation on the patched copy.
+     - Open
+   * - B3
+     - No bench run applies W >= Pe. The ADC domain holds W = 4 in every run
+       with Pe of 16 or more (spi_frames writes 0xFFFF and 0x33 to
+       GATE_WIDTH and applies neither), and for W < Pe revision B equals release 1.2 in
+       every cycle (section 2.2). An RTL or final netlist without the new
+       term passes every run, and a mutant that removes it survives.
+     - Moderate
+     - A new case in the model patch applies W = 255 at Pe = 16, W = Pe,
+       W = Pe - 1, an APPLY that shortens Pe below W in mid-traffic and an
+       APPLY of W alone. Its WAIT_GATE commands and ADC records line up only
+       if gate 0 rises at every pulse start, so release 1.2 fails it.
+     - The new bench run on the patched copy and on the final netlist.
+       Mutant run of the revision B RTL.
+     - Open
+   * - B4
+     - The interface specification is not changed. Section 3.1 gives ID as
+       0xDA52, and section 4.2 says that gate 0 is 1 for pairs 0 to W - 1 and
+       that W must be less than Pe. With W = Pe = 16 revision B holds gate 0
+       high for 15 pairs and low in pair 15, against the document that the
+       testbench is written from.
+     - Moderate
+     - Section 3.1 gives 0xDA53 (0xDA52 in releases 1.0 to 1.2). Section 4.2
+       states that gate 0 is 1 for pairs 0 to min(W, Pe - 1) - 1, so it is
+       low in pair Pe - 1 and rises at every pulse start when W > 0.
+     - The new bench run of B3.
+     - Open
+   * - B5
+     - The plan states that the reset trees are untouched, but the output net
+       of the ``u_rst_core_dp`` bypass is ``u_core.core_dp_rst_n``
+       (``sg13g2_inv_2`` ``_39348_``, 0.063 pF), whose only loads are
+       ``fanout615`` and ``fanout635``, the two roots of the datapath reset
+       tree. The tap puts a spare gate input and 90 to 160 um of wire on it.
+       The same net carries the worst maximum-delay path of the design,
+       ``rst_n`` to ``shadow_gate_width[2]`` in capture mode, with 0.574 ns
+       of slack at slow in R30.
+     - Moderate
+     - Take the datapath reset from the D net of ``rd_data[1]``, which equals
+       ``dp_rst_n`` whenever ``rd_event`` is set at address 0 because ID bit
+       1 is 1. Then D_new = mux2(S = s, A0 = D_old[0], A1 = D_old[1]) with
+       s = nor2(zb, inv(e)). An inv_1 replaces the nand2, so the count stays
+       at 11, and Yosys proves the form equivalent to the patched RTL.
+     - Equivalence of the final netlist with the patched RTL. Path-delay
+       group at slow in capture mode.
+     - Open
+
+2.2 Cases without a fault
+-------------------------
+
+The cases that were worked without finding a fault are listed below, with the
+run or proof that worked them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Area
+     - Cases worked
+     - Result
+   * - Gate 0, W < Pe
+     - W = 0, W = Pe - 1 (15 at Pe = 16, 31 at Pe = 32), random W below Pe,
+       Pe set by P and by O + N.
+     - Every output of the capture unit equals release 1.2 in every cycle.
+       The new term acts only where ``pair_count_next`` equals
+       ``period_last``, where gate 0 is already low when W < Pe.
+   * - Gate 0, W >= Pe
+     - W = Pe (16, 30 and 32), W = 255 at Pe = 16, Pe = O + N = 30 with
+       W = 30.
+     - Gate 0 is high for min(W, Pe - 1) pairs and rises at every pulse
+       start. It differed from release 1.2 in 61,768 cycles, each in pair
+       Pe - 1 under W >= Pe.
+   * - APPLY
+     - Pe from 64 to 16 below W = 40 in mid-traffic, W alone (4, 200, 31 and
+       32 at Pe = 32), requests at every phase of the period, including the
+       second half of the last pair.
+     - The settings act from the next pulse start, and a late request waits
+       one period. At the boundary where ``period_last`` is still old,
+       ``pair_last_q`` blocks the compare.
+   * - Resets
+     - ``rst_n``, ADC_RESET and CORE_RESET in mid-traffic, and the first
+       pulse after an ADC-domain reset with W = 255 at Pe = 16.
+     - Gate 0 rises at the first pulse start, Pe pairs after the release.
+       Bench runs reset_core and reset_adc pass, and reset_pin fails on the
+       ID alone (B1).
+   * - Gate 1 and descriptor
+     - Every case above, with D = 0 and D = 8 at W = 255.
+     - Gate 1, the pulse number, bin count, zero flags, channel enables, NCO
+       steps and sample tags equal release 1.2 in every cycle, and nine bench
+       runs pass word for word. With D = 0 and W >= Pe gate 1 stays high
+       through every pulse start, as in release 1.2, which the plan keeps.
+   * - Netlist formulas
+     - Gate 0 mux on the D net of ``pair_last_q``. ID bit 0 at address 0,
+       at addresses with some bits zero, in a datapath reset and without a
+       read event.
+     - Both formulas are proven equivalent to the patched RTL. A copy that
+       selects on the Q of ``pair_last_q``, and one that leaves a6 out of the
+       zero test, fail the proof.
+   * - Crossing timing
+     - ``rd_addr`` launched at the SCLK edge of ``rd_toggle``, ``rd_data``
+       loaded two to three core cycles later, the 8.51 ns bound of the
+       SPI-to-core crossing.
+     - The present ``rd_addr`` to ``rd_data[0]`` slack is 4.245 ns at slow.
+       The ``rd_addr`` registers, spare_g009 and spare_g030 all lie within
+       145 um of ``rd_data[0]``, so six gate levels fit.
+   * - Gate 0 timing
+     - D net of ``pair_last_q`` (``_53245_``) to a mux2 in spare_g037, about
+       160 um away, and about 230 um back to ``pulse_gate_q[0]``, on
+       clk_adc.
+     - The present setup slack is 4.959 ns at slow, with the D net of
+       ``pair_last_q`` arriving at 6.406 ns. Hold is 0.379 ns at fast at
+       ``pulse_gate_q[0]`` and 0.366 ns at ``pair_last_q``, and the mux adds
+       delay to both paths into it.
+   * - Scan
+     - Shift, capture and the lockup latches.
+     - Only the D pins of ``pulse_gate_q[0]`` and ``rd_data[0]`` move. Their
+       SCD and SCE stay, and the used spares are combinational. In capture
+       every new input is a register output, the bypassed ``rst_n`` or a tie
+       cell, so no unknown is added. The project measures no ATPG coverage.
+   * - Spares and stage
+     - Five NOR-type gates (a21oi with A1 = A2 among them), three nand2, one
+       xor2 and two mux2.
+     - The groups next to both registers hold them. By count of the plan's
+       connections about 30 nets change, within the 40 of the revision B
+       targets.
