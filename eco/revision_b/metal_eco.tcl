@@ -240,20 +240,19 @@ for {set bit 0} {$bit < 7} {incr bit} {
     lappend address_nets [pin_net [find_register "u_core.u_spi.rd_addr\\\[$bit\\\]*"] Q]
 }
 
-# The datapath reset keeps its RTL name, the output of its
-# synchroniser's test bypass
-set reset_net [$block findNet u_core.core_dp_rst_n]
-if {$reset_net eq "NULL" || [llength [$reset_net getITerms]] < 2} {
-    error "revision B: no datapath reset net u_core.core_dp_rst_n with a driver and loads"
-}
+# On a read of address 0x00 the next state of ID bit 1, which is 1 in
+# both codes, equals the datapath reset that gates the read data. Bit 0
+# takes it there, so the change needs no tap on the reset tree.
+set bit1_register [find_register {u_core.u_regs.rd_data\[1\]*}]
 
 set gate0_net     [pin_net $gate0_register D]
 set pair_last_net [pin_net $pair_last_register D]
 set read_net      [pin_net $read_register D]
+set bit1_net      [pin_net $bit1_register D]
 set sync_net      [pin_net $sync_register Q]
 set seen_net      [pin_net $seen_register Q]
 puts "revision B: gate 0 data [$gate0_net getName], last pair [$pair_last_net getName]"
-puts "revision B: read data 0 [$read_net getName], datapath reset [$reset_net getName]"
+puts "revision B: read data 0 [$read_net getName], read data 1 [$bit1_net getName]"
 
 global_route -start_incremental
 
@@ -273,7 +272,7 @@ move_data_pin $gate0_register $gate0_new
 # ID bit 0 set on a read of address 0x00
 # ------------------------------------------------------------------
 
-# t = rd_event & dp_rst_n & (rd_addr == 0), and D = D_old | t
+# s = rd_event & (rd_addr == 0), and D0 = s ? D1_old : D0_old
 lassign [centroid [concat $address_nets [list $read_register $sync_register $seen_register]]] x y
 lassign $address_nets a0 a1 a2 a3 a4 a5 a6
 set n01 [take_nor  $x $y "address bits 0-1 zero" $a0 $a1 revb_id_addr01_zero]
@@ -288,14 +287,17 @@ connect_input $event_gate A $sync_net
 connect_input $event_gate B $seen_net
 set event_net [connect_output $event_gate X revb_id_read_event]
 
-set erb [take_nand $x $y "read event out of reset" $event_net $reset_net revb_id_read_blocked]
-set set_net [take_nor $x $y "ID bit 0 set" $zb $erb revb_id_bit0_set]
+set event_inverter [take_spare {sg13g2_inv_1} $x $y "no read event"]
+connect_input $event_inverter A $event_net
+set idle_net [connect_output $event_inverter Y revb_id_read_idle]
 
-set or_mux [take_spare {sg13g2_mux2_1} $x $y "ID bit 0 or"]
-connect_input $or_mux S  $set_net
-connect_input $or_mux A0 $read_net
-connect_input $or_mux A1 $set_net
-set read_new [connect_output $or_mux X revb_id_bit0_next]
+set select_net [take_nor $x $y "read of address 0x00" $zb $idle_net revb_id_bit0_select]
+
+set bit0_mux [take_spare {sg13g2_mux2_1} $x $y "ID bit 0 from bit 1"]
+connect_input $bit0_mux S  $select_net
+connect_input $bit0_mux A0 $read_net
+connect_input $bit0_mux A1 $bit1_net
+set read_new [connect_output $bit0_mux X revb_id_bit0_next]
 move_data_pin $read_register $read_new
 
 # ------------------------------------------------------------------
