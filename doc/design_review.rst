@@ -279,8 +279,8 @@ revision B netlist were not run.
 2.1 Findings
 ------------
 
-The faults found in the plan are listed below. Each stays open until the plan
-is fixed.
+The faults found in the plan are listed below with the fix that followed and
+the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +302,8 @@ is fixed.
      - The model patch sets the ID reset value of the host program builder
        to 0xDA53, and the copy's cases are generated from it.
      - Bench runs spi_frames and reset_pin on the patched copy.
-     - Open
+     - Closed: the model patch of revision B sets 0xDA53, and both runs pass
+       on the patched copy (R35, bench 17 of 17)
    * - B2
      - The reset simulation, one of the project's own checks in the plan,
        compares ID with 0xDA52 in its own testbench, which the revision B
@@ -313,7 +314,9 @@ is fixed.
      - A revision B patch of the reset simulation's testbench expects
        0xDA53, and ``make reset-sim`` runs on the patched copy.
      - Reset simulation on the patched copy.
-     - Open
+     - Closed: ``eco/revision_b/reset_sim.patch`` expects 0xDA53, and the
+       reset simulation of the patched copy passes with no unknown output
+       (R35)
    * - B3
      - No bench run applies W >= Pe. The ADC domain holds W = 4 in every run
        with Pe of 16 or more (spi_frames writes 0xFFFF and 0x33 to
@@ -327,7 +330,10 @@ is fixed.
        if gate 0 rises at every pulse start, so release 1.2 fails it.
      - The new bench run on the patched copy and on the final netlist.
        Mutant run of the revision B RTL.
-     - Open
+     - Closed: eight new cases (``chip_id`` and seven ``gate_width_*``
+       cases) in one bench run, with a gate receiver that checks both gates
+       in every pair; each gate case fails on revision A's RTL, and the
+       fault ``gate0_last_pair_kept`` must fail the bench (R35)
    * - B4
      - The interface specification is not changed. Section 3.1 gives ID as
        0xDA52, and section 4.2 says that gate 0 is 1 for pairs 0 to W - 1 and
@@ -339,7 +345,8 @@ is fixed.
        states that gate 0 is 1 for pairs 0 to min(W, Pe - 1) - 1, so it is
        low in pair Pe - 1 and rises at every pulse start when W > 0.
      - The new bench run of B3.
-     - Open
+     - Closed: the interface specification gives both codes and both gate
+       rules, with per-pair tables (sections 3.1, 4.2, 4.6 and 4.7)
    * - B5
      - The plan states that the reset trees are untouched, but the output net
        of the ``u_rst_core_dp`` bypass is ``u_core.core_dp_rst_n``
@@ -357,7 +364,9 @@ is fixed.
        at 11, and Yosys proves the form equivalent to the patched RTL.
      - Equivalence of the final netlist with the patched RTL. Path-delay
        group at slow in capture mode.
-     - Open
+     - Closed: the stage takes bit 1's next state as proposed, with an inv_1
+       for the nand2; on R34's database equivalence passes 6 of 6 and slack
+       57 of 57 (R35)
 
 2.2 Cases without a fault
 -------------------------

@@ -1273,15 +1273,17 @@ Register D pin                      New logic                                   
 ==================================  =============================================  =====
 u_core.u_capture.pulse_gate_q[0]    mux2 with S on the D net of pair_last_q,       1
                                     A0 on the old D net and A1 on a spare tie-low
-u_core.u_regs.rd_data[0]            mux2 with S on t, A0 on the old D net and A1   10
-                                    on t, so D is the old D or t
+u_core.u_regs.rd_data[0]            mux2 with S on s, A0 on the old D net and A1   10
+                                    on the D net of rd_data[1]
 ==================================  =============================================  =====
 
-The term t is rd_event & dp_rst_n & (rd_addr == 0). It is 1 only for a read
-of ID outside a core reset, and since bit 0 of 0xDA52 is 0 it turns the value
-into 0xDA53, while a read during a core reset still returns 0x0000. Its
-gates are listed below, with a0 to a6 the Q nets of the SPI holding
-register ``u_core.u_spi.rd_addr[6:0]``.
+The select s is rd_event & (rd_addr == 0), a read of ID. Bit 1 of the ID is 1
+in both codes, so on such a read the next state of ``rd_data[1]`` is the
+datapath reset that gates the read data: 1 outside a core reset and 0 during
+one. Bit 0 takes that value, which turns 0xDA52 into 0xDA53 while a read
+during a core reset still returns 0x0000, and the change needs no tap on the
+reset tree. The gates of s are listed below, with a0 to a6 the Q nets of the
+SPI holding register ``u_core.u_spi.rd_addr[6:0]``.
 
 ======  =====================================  ==========================================
 Term    Gate                                   Inputs
@@ -1294,18 +1296,17 @@ w       nor2                                   m, a6
 zb      nand2                                  w, n45
 e       xor2                                   Q of u_sync_rd.stage2_q, Q of
                                                rd_toggle_seen (rd_event)
-erb     nand2                                  e, dp_rst_n
-t       nor2                                   zb, erb
+eb      inv                                    e
+s       nor2                                   zb, eb
 ======  =====================================  ==========================================
 
 The 11 gates come from the nearest spare groups, and an a21oi_1 with A1 and
 A2 joined serves as a nor2 where a group's nor2_1 is already taken. The
 rd_addr nets cross from clk_spi on the read request crossing of section 4.2,
 held from the toggle until the next read frame, so the decode adds no
-crossing. dp_rst_n is the output net of the test-bypass multiplexer of
-``u_rst_core_dp``. No cell is added, removed or moved, and the scan chains,
-clock tree and reset trees are untouched. The used spares are combinational
-and lie outside the chains, so no chain changes.
+crossing. No cell is added, removed or moved, and the scan chains, clock
+tree and reset trees are untouched. The used spares are combinational and
+lie outside the chains, so no chain changes.
 
 The stage follows section 12.5 on a copy of release 1.2's final database,
 and ``eco/revision_b/metal_eco.tcl`` carries it out. It clears dont_touch on
@@ -1320,8 +1321,13 @@ testbench cases from the patched model.
 
 Sign-off uses the configuration ``signoff/das_chip_revision_b.toml``. Its
 frozen table starts from release 1.2's final database and keeps the ports,
-pins, pin order, outline, clock tree and base layers, so the change is
-confined to Metal1 to Metal5 and their vias. The equivalence check compares
+pins, pin order, outline, clock tree and base layers, and the wiring of
+TopMetal1, TopMetal2 and their vias, so the change is confined to Metal1 to
+Metal5 and Via1 to Via4. A lower top layer for the change's routes stops the
+router at the guides of the routed database (DRT-0155), so all nine of these
+masks are renewed. The project's mask comparison (``make
+revision-b-mask-diff``) holds the two GDS files to the same rule at the mask
+level. The equivalence check compares
 the final netlist with a synthesis of the patched RTL, and the RTL check
 reads the patched RTL. The project's checks run as for a release: scan shift
 simulation on the final netlist, reset simulation, clock insertion and skew,
@@ -1333,11 +1339,11 @@ The targets of the change and the figures of its run are listed below.
 =============================  ==========  ======================
 Figure                         Limit       Measured
 =============================  ==========  ======================
-Cells added, removed, moved    0           (figure from run R35)
-Spare gates used               11          (figure from run R35)
-Nets rerouted                  40          (figure from run R35)
-Worst setup slack, slow        0 ns        (figure from run R35)
-Worst hold slack, fast         0 ns        (figure from run R35)
+Cells added, removed, moved    0           (figure from run R36)
+Spare gates used               11          (figure from run R36)
+Nets rerouted                  40          (figure from run R36)
+Worst setup slack, slow        0 ns        (figure from run R36)
+Worst hold slack, fast         0 ns        (figure from run R36)
 =============================  ==========  ======================
 
 The stage fails on any count of spare gates other than 11.
