@@ -640,11 +640,26 @@ proc spare_distances {} {
 # Check
 # ------------------------------------------------------------------
 
+# A spare whose output drives a net, other than a tie cell's
+proc spare_drives_net {inst} {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Spare cells by band on any placed or routed database, through the
 # fail and pass procs of the calling check. A band that holds logic and
-# no spare fails, and so does a combinational spare that is not
+# no spare fails, and so does a free combinational spare that is not
 # dont_touch or a spare flop that is dont_touch or has no clock. A
-# blocked band is only reported.
+# combinational spare that drives a net is in use by a metal change,
+# which clears its dont_touch, and is only counted. A blocked band is
+# only reported.
 proc check_spares_per_band {} {
     global spare_flop spare_reach spare_blocked_bands
     set block [ord::get_db_block]
@@ -653,6 +668,7 @@ proc check_spares_per_band {} {
     set spares [dict create]
     set groups [dict create]
     set faults 0
+    set in_use 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         lassign [cell_centre $inst] x y
@@ -668,6 +684,8 @@ proc check_spares_per_band {} {
             } elseif {$is_flop && [[$inst findITerm CLK] getNet] eq "NULL"} {
                 fail "spare flop $name has no clock"
                 incr faults
+            } elseif {!$is_flop && [spare_drives_net $inst]} {
+                incr in_use
             } elseif {!$is_flop && ![$inst isDoNotTouch]} {
                 fail "spare cell $name is not dont_touch"
                 incr faults
@@ -705,6 +723,9 @@ proc check_spares_per_band {} {
         fail "no spare cells"
     } elseif {$faults == 0} {
         pass "$total spare cells, in each of the $bands bands that hold logic"
+    }
+    if {$in_use > 0} {
+        puts "CHECK INFO: $in_use spare cells in use by a metal change"
     }
 
     # A blocked band takes no spare. Legalisation puts cells there, some
