@@ -303,7 +303,7 @@ the run that shows it.
        to 0xDA53, and the copy's cases are generated from it.
      - Bench runs spi_frames and reset_pin on the patched copy.
      - Closed: the model patch of revision B sets 0xDA53, and both runs pass
-       on the patched copy (R35, bench 17 of 17)
+       on the patched copy (R36, bench 17 of 17)
    * - B2
      - The reset simulation, one of the project's own checks in the plan,
        compares ID with 0xDA52 in its own testbench, which the revision B
@@ -316,7 +316,7 @@ the run that shows it.
      - Reset simulation on the patched copy.
      - Closed: ``eco/revision_b/reset_sim.patch`` expects 0xDA53, and the
        reset simulation of the patched copy passes with no unknown output
-       (R35)
+       (R36)
    * - B3
      - No bench run applies W >= Pe. The ADC domain holds W = 4 in every run
        with Pe of 16 or more (spi_frames writes 0xFFFF and 0x33 to
@@ -333,7 +333,8 @@ the run that shows it.
      - Closed: eight new cases (``chip_id`` and seven ``gate_width_*``
        cases) in one bench run, with a gate receiver that checks both gates
        in every pair; each gate case fails on revision A's RTL, and the
-       fault ``gate0_last_pair_kept`` must fail the bench (R35)
+       fault ``gate0_last_pair_kept`` must fail the bench (R36, faults 2
+       of 2)
    * - B4
      - The interface specification is not changed. Section 3.1 gives ID as
        0xDA52, and section 4.2 says that gate 0 is 1 for pairs 0 to W - 1 and
@@ -366,7 +367,7 @@ the run that shows it.
        group at slow in capture mode.
      - Closed: the stage takes bit 1's next state as proposed, with an inv_1
        for the nand2; on R34's database equivalence passes 6 of 6 and slack
-       57 of 57 (R35)
+       57 of 57 (R35), and in R36's whole run 6 of 6 and 57 of 57
 
 2.2 Cases without a fault
 -------------------------

@@ -522,8 +522,8 @@ and 4.5 to 4.7.
 11 Open items
 =============
 
-The design is not signed off. The items that stay open after run R34,
-release 1.2, are listed below.
+The design is not signed off. The items that stay open after run R36,
+release 1.3 (release 1.2 and revision B), are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -545,6 +545,18 @@ release 1.2, are listed below.
        layer check stands in and passes, with all signal wires on Metal2 to
        Metal5 and the clock trunk alone on TopMetal1.
      - Fault of the check
+   * - Floorplan check on revision B
+     - In R36 the check failed on revision B with one item for each of the
+       11 spares in use, because it held every spare to dont_touch. The
+       fixed rule counts a spare that drives a net as in use, and passes on
+       R36's databases when run by hand; it has not yet run inside a whole
+       make signoff.
+     - Own check
+   * - Revision B mutant
+     - A hand-made mutant that holds the guard of ``pair_last_next`` at 1
+       survives the bench. The term is held to be redundant in function
+       mode, by argument and without a proof.
+     - Verification
    * - Simultaneous switching in the I/O ring
      - The 40 outputs of 16 mA share 3 IOVDD and 3 IOVSS pads, and their
        simultaneous switching is not analysed (specification, sections 6 and

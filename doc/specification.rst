@@ -1337,13 +1337,13 @@ hand-off.
 The targets of the change and the figures of its run are listed below.
 
 =============================  ==========  ======================
-Figure                         Limit       Measured
+Figure                         Limit       Measured in run R36
 =============================  ==========  ======================
-Cells added, removed, moved    0           (figure from run R36)
-Spare gates used               11          (figure from run R36)
-Nets rerouted                  40          (figure from run R36)
-Worst setup slack, slow        0 ns        (figure from run R36)
-Worst hold slack, fast         0 ns        (figure from run R36)
+Cells added, removed, moved    0           0, 0, 0
+Spare gates used               11          11
+Nets rerouted                  40          31
+Worst setup slack, slow        0 ns        0.134 ns
+Worst hold slack, fast         0 ns        0.110 ns
 =============================  ==========  ======================
 
 The stage fails on any count of spare gates other than 11.

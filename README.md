@@ -13,16 +13,104 @@ PLL in one shared engine, and streams the 16-bit phase of each bin on two source
 
 ![Routed das_chip](runs/das_chip_route.png)
 
-The picture shows the routed layout of run R34, release 1.2 (commit `afe0ae8`, layout built by
-`1efa5c4`), without its filler cells or signal wires: the 16 um TopMetal2 supply straps (red)
-across the core, the SRAM columns (state banks left, accumulator banks right) with the gap
-between them, the engine band between the two channels' macro rows, the capture registers in
-the channels beside their macros, the ADC domain on the west, formatter 0 in the east strip and
-formatter 1's output registers in the south strip.
+The picture shows the routed layout of revision B in run R36, release 1.3 (commit `71994dc`,
+layout built by `f5ad976`), without its filler cells or signal wires: the 16 um TopMetal2 supply
+straps (red) across the core, the SRAM columns (state banks left, accumulator banks right) with
+the gap between them, the engine band between the two channels' macro rows, the capture
+registers in the channels beside their macros, the ADC domain on the west, formatter 0 in the
+east strip and formatter 1's output registers in the south strip. Revision B's cells stand where
+release 1.2 placed them, so release 1.2's layout looks the same at this scale.
 
 ## 1 Releases
 
-### 1.1 Release 1.2
+### 1.1 Release 1.3, revision B
+
+Release 1.3 is commit `71994dc`, revision B of `das_chip`: a metal-only change on release 1.2's
+routed layout through its spare cells (specification section 12.7). It holds `pulse_gate[0]`
+low in the last pair of every period, so that gate 0 rises at every pulse start whatever
+GATE_WIDTH holds, and ID reads 0xDA53 (0xDA52 in releases 1.0 to 1.2); with a gate width below
+the period every output is the same as release 1.2's in every cycle (interface specification,
+sections 3.1, 4.2, 4.6 and 4.7). `rtl/` stays at release 1.2, and the change is kept as patches
+in `eco/revision_b/` that `make` applies to a copy, with the stage script
+`eco/revision_b/metal_eco.tcl`, which finds the registers, nets and nearest free spares by query
+and routes the touched nets incrementally on a copy of release 1.2's final database. Revision B
+has its own sign-off configuration, `signoff/das_chip_revision_b.toml`, with the same locked
+limits, a frozen table and its own targets.
+
+Both layouts are built by one `make signoff NUM_THREADS=8 SIGNOFF_JOBS=7 HANDOFF_RUN=R36
+REVB_HANDOFF_RUN=R36 SIGNOFF_FLAGS=--record` with `build/` linked to an empty folder (run R36,
+[runs/r36_release_1_3.rst](runs/r36_release_1_3.rst)), in 11,592 s (3 h 13 min). The run began at commit
+`156905f`, and the checkout was brought to `f5ad976` before the revision B stage started; the
+commits between change the pending list, revision B's fault patches, the design review and
+revision B's stage script, and no input of release 1.2's layout. Commit `71994dc` adds the
+recorded figures and the spare map, and changes the floorplan check's spare rule in
+`flow/lib/spares.tcl`, a file that global placement also reads for its spare insertion, which
+the change leaves as it was; on it both hand-off manifests were written again over the same
+build. Neither layout is signed off, because only a `SIGNOFF PASS` is.
+
+* Passed in R36, revision B (`signoff/das_chip_revision_b.toml`): every item but the routing
+  top-layer item, `SIGNOFF OPEN das_chip_revision_b (not signed off): 30 passed; open: routing;
+  not applicable: rebuilt, levels, record`. Among them: frozen 10 of 10 (ports, pins, pin order,
+  outline, clock tree, base layers, and TopMetal1, TopMetal2 and their vias unchanged), the goals
+  (cells added, removed and moved 0; 31 nets rerouted against 40), the bench 17 of 17 with the
+  eight new cases (`chip_id` and seven `gate_width_*` cases), gate-level simulation 24 of 24,
+  coverage 98.7% and 98.0%, mutants 86.7% and 85%, the two revision B faults, equivalence of the
+  final netlist to the patched RTL's synthesis 6 of 6, the RTL check against the patched RTL 7 of
+  7, crossings 12 of 12, slack 57 of 57, clocks 33 of 33, DRC (0 markers), LVS 24 of 24, IR and
+  power.
+* Passed in R36, release 1.2 rebuilt in the same run: `SIGNOFF OPEN das_chip (not signed off):
+  29 passed; open: routing; not applicable: frozen, rebuilt, levels, record`, with the
+  unpatched bench 16 of 16.
+* Own checks on revision B's layout: scan shift (16 chains, 718 cycles), the reset simulation of
+  the patched copy (ID 0xDA53, no unknown output), clock insertion 2.475 ns and skew 0.489 ns,
+  route layers, supply EM (Metal1 margins 13.8% VDD and 14.3% VSS), rail EM (51.6% and 47.8%),
+  IR report, the hand-off (17 files, manifest naming R36) and the new mask comparison against
+  release 1.2's GDS, which finds changes on Metal1 to Metal5 and Via1 to Via4 alone. Every own
+  check passed on release 1.2's layout too.
+* Failed in R36, then fixed: the floorplan check failed on revision B with one item for each of
+  the 11 spares in use (`spare cell spare_g009_nor2_0 is not dont_touch`), because it held every
+  spare to dont_touch, which the metal change clears on the cells it uses. Commit `71994dc`
+  counts a spare that drives a net as in use; run by hand on R36's databases after the run, the
+  check passes on both layouts and still fails a free spare without dont_touch. The fixed check
+  has not yet run inside a whole `make signoff`.
+* Open, a fault of the check: the routing check's top-layer item, on the same 72 signal pad nets
+  in both layouts (signoff/pending). The project's route-layers check stands in and passes.
+* Open, a weakness: a hand-made mutant of revision B's logic survives, the guard `~pair_last_q`
+  of `pair_last_next` held at 1. It is the only one of nine hand-made mutants of the changed
+  logic that the bench does not catch. The reason held is that `period_last` changes only at
+  the pair edge where `pair_last_q` falls, so that the guarded term never differs in function
+  mode; this is an argument, not a proof. Sign-off's own mutant draw picked no mutant in the
+  changed logic.
+* Open, a weakness: one register in the central gap stands 185.7 um from a spare group against
+  the aim of about 150 um.
+
+Each figure that moved from release 1.2 (R34) to revision B (R36) is listed below. Release 1.2
+as R36 rebuilds it differs from R34 in its detailed route and ECO repairs, which ran on a loaded
+machine, and revision B is made on R36's own release 1.2 database.
+
+| Figure | Release 1.2 (R34) | Release 1.2 rebuilt (R36) | Revision B (R36) |
+|---|---|---|---|
+| Register setup at slow | 0.064 ns | 0.134 ns | 0.134 ns |
+| Hold at fast | 0.112 ns | 0.110 ns | 0.110 ns |
+| Power | 118.73 mW | 118.71 mW | 118.71 mW |
+| IR drop, VDD | 0.613% (6.62 mV) | 0.612% (6.61 mV) | 0.612% (6.61 mV) |
+| Supply EM margin, Metal1 VDD / VSS | 13.8% / 15.6% | 13.8% / 14.3% | 13.8% / 14.3% |
+| Rail EM margin, VDD / VSS | 51.6% / 47.7% | 51.6% / 47.8% | 51.6% / 47.8% |
+| Clock insertion / skew | 2.481 / 0.494 ns | 2.473 / 0.487 ns | 2.475 / 0.489 ns |
+| Spare cells free / in use | 892 / 0 | 892 / 0 | 881 / 11 |
+| Nets rerouted by the change | - | - | 31 |
+| Masks renewed | - | - | Metal1 to Metal5, Via1 to Via4 |
+| ID | 0xDA52 | 0xDA52 | 0xDA53 |
+
+The revision B hand-off views are in `build/das_chip_revision_b/handoff/` beside release 1.2's in
+`build/das_chip/handoff/`, and each manifest names run R36. Run R35
+([runs/r35_revision_b_stage.rst](runs/r35_revision_b_stage.rst)) developed the stage on R34's
+database: the clock spine's wire, the frozen table's layers, the Metal2-to-Metal4 route that
+stops at DRT-0155, and the review finding B5 that moved ID bit 0 off the reset tree. The spare map
+and list of revision B's layout are in [doc/spare_cells.rst](doc/spare_cells.rst), and the host
+tells the revisions apart by ID ([doc/integration.rst](doc/integration.rst), section 10).
+
+### 1.2 Release 1.2
 
 Release 1.2 is commit `afe0ae8`. Its layout is built by commit `1efa5c4`, once, by
 `make signoff NUM_THREADS=8 SIGNOFF_JOBS=14 HANDOFF_RUN=R34 SIGNOFF_FLAGS=--record` in the
@@ -83,7 +171,7 @@ figure that moved.
 * The rail check is new (`make rail-em`), and the hand-off's reports folder also holds its
   report; both EM reports carry their verdicts (17 files against 16).
 
-### 1.2 Release 1.1
+### 1.3 Release 1.1
 
 Release 1.1 is commit `095521b`, built once by `make signoff NUM_THREADS=8 SIGNOFF_JOBS=14`
 in the project's usual place with `build/` linked to an empty folder (run R28,
@@ -118,7 +206,7 @@ R28 builds the layout of run R27 (commit `a35658a`, R26's routing with the ECO s
 slow-data repair, built from a copied folder): `095521b` changes only documents and the
 hand-off manifest, and the ECO stage's summary and every sign-off figure of R28 equal R27's.
 
-### 1.3 Release 1.0
+### 1.4 Release 1.0
 
 Release 1.0 is commit `f531fd1`, built once by `make signoff` from a clean checkout into an
 empty build folder (run R21, [runs/r21_release.rst](runs/r21_release.rst)). It did not close.
@@ -165,37 +253,42 @@ commit `a35658a` mends.
 ## 2 Status
 
 The targets are listed below against release 1.0 (run R21, commit `f531fd1`), release 1.1
-(run R28, commit `095521b`) and release 1.2 (run R34, commit `afe0ae8`, whose layout commit
-`1efa5c4` builds). Records of every run are in [runs/](runs/README.rst).
+(run R28, commit `095521b`), release 1.2 (run R34, commit `afe0ae8`, whose layout commit
+`1efa5c4` builds) and release 1.3, revision B (run R36, commit `71994dc`, whose layout commit
+`f5ad976` builds). Records of every run are in [runs/](runs/README.rst).
 
-| Target | Limit | R21 (release 1.0) | R28 (release 1.1) | R34 (release 1.2) | State |
-|---|---|---|---|---|---|
-| Bench, all eleven runs (RTL) | pass | 16 of 16 items | 16 of 16 | 16 of 16 | closed |
-| bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | 100.0 | 100.0 | closed |
-| Mutants, all / control | 85% / 70% | 86.7% / 85% | pass | 86.7% / 85% | closed, four survivors listed (R18) |
-| Line / branch coverage | 90% / 90% | 98.7% / 98.0% | pass | 98.7% / 98.0% | closed |
-| Gate-level bench | pass | 22 of 22 | 22 of 22 | 22 of 22 | closed |
-| Equivalence, final netlist to synthesis and RTL | pass | 6 of 6 | 6 of 6 | 6 of 6 | closed |
-| Clock-domain crossings | listed and structured | 12 of 12 | 12 of 12 | 12 of 12 | closed |
-| Die area, square at 53% | 8,996,000 to 9,261,000 um2 | 9,127,166 um2 (3,021.12 um) | same | same | closed |
-| Core utilization, routed | 53% +- 1 | 53.7% (placed 51.5%) | 53.7% (placed 51.5%) | 53.7% (placed 51.7%), spares counted | closed |
-| Setup, all modes and corners | >= 0 | -0.030 ns (formatter 1 FIFO, slow) | 0.210 ns (R26: -0.012 ns) | 0.064 ns (CORDIC stage 4 register, slow; R30: 0.109 ns) | closed |
-| Hold, all modes and corners | >= 0 | 0.058 ns | 0.054 ns | 0.112 ns | closed |
-| Clocks: port skew, clock-pin slew | pass | 33 of 33 | 33 of 33 | 33 of 33 | closed |
-| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.754 ns / 0.798 ns | 2.463 ns / 0.465 ns | 2.481 ns / 0.494 ns (R29: 0.658 ns) | closed |
-| Slew, capacitance, fanout | pass | 28 of 28 | 28 of 28 | 28 of 28 | closed |
-| Opens (routing, parasitics, LVS) | none | 9 clock nets open | none | none | closed |
-| Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off counts the kit's bond pads | same | same, tried again | open (tool) |
-| Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV) | 0.725% (VDD, 7.83 mV); 9.79 mV at 1.25x, 54.7% margin to 2% | 0.613% (VDD, 6.62 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | closed |
-| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, VDD 30.2%, VSS 11.7% | pass, VDD margin 13.8%, VSS 15.6% (R30, 6 um TopMetal2 straps: VSS -0.9%) | closed |
-| Metal1 rails on their own metal at 1.25x (own rail check) | 0.42 mA/um | not run | not run | pass, VDD margin 51.6%, VSS 47.7% | closed |
-| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | pass | pass, 863 rules, 0 markers | closed |
-| LVS | pass | 23 of 24 (opens) | 24 of 24 | 24 of 24 | closed |
-| Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | same | same | closed |
-| Four-state reset simulation (own check) | no unknown output | pass | pass | pass | closed |
-| SRAM read capture register to its macro pins (specification section 10.2) | 50 um | not measured | 315 of 512 past, worst 706 um | all 512 within 47.6 um | closed |
-| Worst SRAM read slack at slow: after detailed route / after the ECO stage | >= 0 | not measured | 0.006 ns / 0.210 ns | 0.679 ns / 0.675 ns | closed |
-| Spare cells for metal-only changes | in every band with logic | none | none | 892 in 69 groups, all 7 bands with logic | closed |
+| Target | Limit | R21 (release 1.0) | R28 (release 1.1) | R34 (release 1.2) | R36 (release 1.3, revision B) | State |
+|---|---|---|---|---|---|---|
+| Bench, all eleven runs (RTL) | pass | 16 of 16 items | 16 of 16 | 16 of 16 | 17 of 17 (twelve runs, eight new cases) | closed |
+| bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | 100.0 | 100.0 | 100.0 | closed |
+| Mutants, all / control | 85% / 70% | 86.7% / 85% | pass | 86.7% / 85% | 86.7% / 85% | closed, four survivors listed (R18) |
+| Line / branch coverage | 90% / 90% | 98.7% / 98.0% | pass | 98.7% / 98.0% | 98.7% / 98.0% | closed |
+| Gate-level bench | pass | 22 of 22 | 22 of 22 | 22 of 22 | 24 of 24 | closed |
+| Equivalence, final netlist to synthesis and RTL | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6, to the patched RTL | closed |
+| Clock-domain crossings | listed and structured | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | closed |
+| Die area, square at 53% | 8,996,000 to 9,261,000 um2 | 9,127,166 um2 (3,021.12 um) | same | same | same | closed |
+| Core utilization, routed | 53% +- 1 | 53.7% (placed 51.5%) | 53.7% (placed 51.5%) | 53.7% (placed 51.7%), spares counted | 53.7%, spares counted | closed |
+| Setup, all modes and corners | >= 0 | -0.030 ns (formatter 1 FIFO, slow) | 0.210 ns (R26: -0.012 ns) | 0.064 ns (CORDIC stage 4 register, slow; R30: 0.109 ns) | 0.134 ns (formatter 1 FIFO count, slow) | closed |
+| Hold, all modes and corners | >= 0 | 0.058 ns | 0.054 ns | 0.112 ns | 0.110 ns | closed |
+| Clocks: port skew, clock-pin slew | pass | 33 of 33 | 33 of 33 | 33 of 33 | 33 of 33 | closed |
+| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.754 ns / 0.798 ns | 2.463 ns / 0.465 ns | 2.481 ns / 0.494 ns (R29: 0.658 ns) | 2.475 ns / 0.489 ns | closed |
+| Slew, capacitance, fanout | pass | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | closed |
+| Opens (routing, parasitics, LVS) | none | 9 clock nets open | none | none | none | closed |
+| Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off counts the kit's bond pads | same | same, tried again | same, tried again | open (tool) |
+| Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV) | 0.725% (VDD, 7.83 mV); 9.79 mV at 1.25x, 54.7% margin to 2% | 0.613% (VDD, 6.62 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | 0.612% (VDD, 6.61 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | closed |
+| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, VDD 30.2%, VSS 11.7% | pass, VDD margin 13.8%, VSS 15.6% (R30, 6 um TopMetal2 straps: VSS -0.9%) | pass, VDD margin 13.8%, VSS 14.3% | closed |
+| Metal1 rails on their own metal at 1.25x (own rail check) | 0.42 mA/um | not run | not run | pass, VDD margin 51.6%, VSS 47.7% | pass, VDD margin 51.6%, VSS 47.8% | closed |
+| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | pass | pass, 863 rules, 0 markers | pass, 0 markers | closed |
+| LVS | pass | 23 of 24 (opens) | 24 of 24 | 24 of 24 | 24 of 24 | closed |
+| Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | same | same | same | closed |
+| Four-state reset simulation (own check) | no unknown output | pass | pass | pass | pass, patched copy (ID 0xDA53) | closed |
+| SRAM read capture register to its macro pins (specification section 10.2) | 50 um | not measured | 315 of 512 past, worst 706 um | all 512 within 47.6 um | all 512 within 47.6 um | closed |
+| Worst SRAM read slack at slow: after detailed route / after the ECO stage | >= 0 | not measured | 0.006 ns / 0.210 ns | 0.679 ns / 0.675 ns | not measured on revision B | closed |
+| Revision B frozen layout: ports, pins, outline, clock tree, base layers, top metals | unchanged | - | - | - | 10 of 10 | closed |
+| Revision B cells added, removed, moved / nets rerouted | 0 / 40 | - | - | - | 0, 0, 0 / 31 | closed |
+| Revision B masks against release 1.2's GDS (own mask comparison) | Metal1 to Metal5, Via1 to Via4 only | - | - | - | pass | closed |
+| Floorplan check on revision B (own check) | pass | - | - | - | failed in R36 on the spares in use; pass after commit 71994dc, by hand on R36's database | open until a whole run |
+| Spare cells for metal-only changes | in every band with logic | none | none | 892 in 69 groups, all 7 bands with logic | 881 free, 11 in use by revision B | closed |
 
 The routing check's top-layer item counts the 72 signal pad nets that the kit's bond pad joins
 to its I/O cell on TopMetal2; it stays open in signoff/pending as a fault of the check, and the
@@ -209,7 +302,9 @@ metal, passes as well.
 ## 3 RTL freeze
 
 The RTL is frozen at commit `a5254ca`: `rtl/` and `design.json` are unchanged since, and no
-routed run or test has called for a change to it. The loop_ki_shift0 survivor of the mutant
+routed run or test has called for a change to it. Revision B's two function changes are kept
+as patches in `eco/revision_b/` that `make` applies to a copy, so that `rtl/` still builds
+release 1.2's layout. The loop_ki_shift0 survivor of the mutant
 runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R34
 holds 1,066,991 um2 of standard cells, spares included, and 1,801,229 um2 of SRAMs on a
 5,336,793 um2 core.
@@ -226,16 +321,21 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It checks the model and the generated cases, runs `signoff run signoff/das_chip.toml --only
-lock,design,bench,coverage,mutants,faults`, the reset simulation and its self-test, the flow
+lock,design,bench,coverage,mutants,faults` and, on the patched copy that `make revision-b-src`
+writes, `signoff run signoff/das_chip_revision_b.toml --only lock,design,bench`, the reset simulation and its self-test, the flow
 through global placement with its constraint and supply checks, `signoff run --early` on the
 placed database, and the floorplan check with its self-test.
 
-`make signoff` rebuilds every result from committed files: the layout from synthesis through
-the ECO stage to the filled GDS, the whole sign-off run, the project's own checks and the
-hand-off views. It took 2 h 24 min in R21, 3 h 15 min in R28 (beside another run),
-2 h 56 min in R30 (beside two development runs) and 2 h 22 min in R34 (beside the CI run for
-its first 23 minutes) at `NUM_THREADS=8 SIGNOFF_JOBS=14`, and
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures. Each
+`make signoff` rebuilds every result from committed files: release 1.2's layout from synthesis
+through the ECO stage to the filled GDS and its whole sign-off run, and beside that run the
+synthesis of revision B's patched RTL, its metal-only stage on release 1.2's final database, its
+GDS and its whole sign-off run, then the project's own checks and the hand-off views of both
+layouts. It took 2 h 24 min in R21, 3 h 15 min in R28 (beside another run), 2 h 56 min in R30
+(beside two development runs) and 2 h 22 min in R34 (beside the CI run for its first 23 minutes)
+at `NUM_THREADS=8 SIGNOFF_JOBS=14` for release 1.2 alone, and 3 h 13 min in R36 for both
+layouts at `NUM_THREADS=8 SIGNOFF_JOBS=7` (two sign-off runs of 7 jobs side by side, beside
+development runs). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves
+the figures, and `REVB_HANDOFF_RUN` names the run in revision B's hand-off manifest. Each
 stage can be run alone (`make place`, `make route`, `make eco`, `make gds`), and a stage reruns
 only when the content of its inputs changes. `build/` is a link to a folder outside the
 checkout, made by hand.
@@ -246,7 +346,12 @@ four-state reset simulation (`make reset-sim`), the floorplan check on the place
 routed design (`make check-floorplan`, `make check-floorplan-routed`), the core clock insertion
 and skew (`make check-clock-insertion`), the routing layers (`make route-layers`), supply
 electromigration (`make supply-em`), the Metal1 rails solved on their own metal (`make
-rail-em`) and the IR report (`make ir-report`). `make spare-map` writes the spare cell map and
+rail-em`) and the IR report (`make ir-report`). For revision B, `make revision-b` runs the
+metal-only stage on release 1.2's final database, `make revision-b-gds` streams it,
+`make revision-b-checks` runs the same own checks on its layout together with the mask
+comparison against release 1.2's GDS (`make revision-b-mask-diff`, with a self-test), and
+`make revision-b-handoff` builds its hand-off views in `build/das_chip_revision_b/handoff/`.
+`make spare-map` writes the spare cell map and
 list of the routed design into `doc/spare_cells.rst` and `runs/das_chip_spares.png`. The design is one
 flat level, so there is no flat-timing script: the sign-off run times the whole chip flat.
 
@@ -269,8 +374,9 @@ faster than the slow one, and an empty view. The folder holds the files listed b
 | reports/ | IR drop report with the VDD drop map, supply EM report and rail EM report, each with its verdict |
 | README.txt | every file with its size, SHA-256 and contents, the commit of the hand-off scripts and the sign-off run (`make handoff HANDOFF_RUN=R34`) |
 
-In release 1.2 the manifest names commit `afe0ae8` and run R34; in release 1.1 it named
-`095521b` and R28.
+In release 1.3 both manifests, release 1.2's and revision B's (`make revision-b-handoff`, in
+`build/das_chip_revision_b/handoff/`), name commit `71994dc` and run R36. In release 1.2 the
+manifest named commit `afe0ae8` and run R34; in release 1.1 it named `095521b` and R28.
 
 ## 6 Layout of the repository
 
@@ -283,7 +389,8 @@ In release 1.2 the manifest names commit `afe0ae8` and run R34; in release 1.1 i
 | tests/faults/ | deliberate-bug patches that the checks must catch |
 | constraints/ | SDC by mode (func, capture, shift) and the flow's SDC |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the ECO stage included |
+| eco/revision_b/ | revision B: RTL, model, testbench and reset-simulation patches, the metal-only stage script, its design description, make rules and fault patches |
 | scripts/ | floorplan check, reset and scan simulations, IR and EM reports, hand-off views |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| signoff/ | sign-off configurations of release 1.2 and revision B, their shared part, locked limits, revision B's targets, pending items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records, layout picture, IR drop map |
