@@ -135,7 +135,11 @@ puts "scan: $registers registers in $scan_chains chains"
 # Spare cells
 # ------------------------------------------------------------------
 
-# Spare flops are added after stitching and stay out of the chains
+# Spare flops are added after stitching and stay out of the chains.
+# The cover is taken on legal places: on global placement's own, a
+# register that legalisation then moved into the soft-blocked gap
+# beside an SRAM row ended 182.7 um from every group (R36).
+detailed_placement
 insert_spare_cells $reports_dir/3_1_place_gp_spares.rpt
 
 # ------------------------------------------------------------------
@@ -145,6 +149,17 @@ insert_spare_cells $reports_dir/3_1_place_gp_spares.rpt
 # Cells go onto their rows here, so that this stage's database passes
 # the keep-out and grid checks on its own
 detailed_placement
+
+# A group's cells fill its rows from the site's lower left corner and
+# legalisation moves them, so a register within spare_cover of a site
+# can end farther from the group. Each register farther than
+# spare_cover from every group gets a group at the free site nearest
+# to it.
+set far [spare_far_registers $spare_cover]
+if {[llength $far] > 0} {
+    insert_spare_cells $reports_dir/3_1_place_gp_spares_added.rpt $far
+    detailed_placement
+}
 check_placement -verbose
 check_macros
 

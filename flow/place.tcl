@@ -46,8 +46,12 @@ puts "timing repair: [expr {[clock seconds] - $start}] s"
 # Detailed placement
 # ------------------------------------------------------------------
 
+# No optimize_mirroring: it takes its candidates in the order of a
+# table keyed by object address, so nets of equal length are visited
+# in an order that changes from run to run, and two runs of the same
+# input mirrored 21,080 and 21,081 cells (R34, R36). Its gain was 1.7%
+# of the placed wire length; a layout that make repeats is worth more.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 

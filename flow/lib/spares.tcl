@@ -122,8 +122,11 @@ proc register_clock {inst} {
 
 # Spare groups by a greedy cover of the placed registers. Of the free
 # candidate sites, the one that covers most registers not yet covered
-# is taken, until every register is covered.
-proc insert_spare_cells {report_file} {
+# is taken, until every register is covered. Given a list of register
+# names in only, the pass covers those registers alone, from the free
+# site nearest to each, within spare_reach; it numbers its groups after
+# the ones already placed and adds none to bare bands.
+proc insert_spare_cells {report_file {only {}}} {
     global spare_reach spare_cover spare_site_pitch spare_group_width spare_set spare_flop \
         spare_set_registers spare_max_sets spare_blocked_bands spare_keepout_margin tie_hi_cell tie_lo_cell tie_max_fanout \
         macro_halo row_height
@@ -135,6 +138,14 @@ proc insert_spare_cells {report_file} {
     set reach [expr {$spare_reach * $dbu}]
     set cover [expr {$spare_cover * $dbu}]
     set bin   [expr {round($reach)}]
+    set adding [expr {[llength $only] > 0}]
+    set wanted [dict create]
+    foreach name $only {
+        dict set wanted $name 1
+    }
+    if {$adding} {
+        set cover $reach
+    }
 
     # Registers, clock domains and logic by band
     set register_x      {}
@@ -157,7 +168,7 @@ proc insert_spare_cells {report_file} {
         dict set logic $band [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
 
         set clock [register_clock $inst]
-        if {$clock eq "NULL"} {
+        if {$clock eq "NULL" || ($adding && ![dict exists $wanted [$inst getName]])} {
             continue
         }
         lassign [clock_source $clock] source inversions root
@@ -223,6 +234,31 @@ proc insert_spare_cells {report_file} {
         }
     }
     set sites [llength $site_x]
+
+    # Adding to placed groups: only the free site nearest to each
+    # register stays a candidate
+    if {$adding} {
+        set nearest_sites {}
+        for {set r 0} {$r < $registers} {incr r} {
+            set rx [lindex $register_x $r]
+            set ry [lindex $register_y $r]
+            set best -1
+            for {set s 0} {$s < $sites} {incr s} {
+                set distance [expr {hypot([lindex $site_x $s] - $rx, [lindex $site_y $s] - $ry)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $s
+                    set best_distance $distance
+                }
+            }
+            if {$best >= 0 && [lsearch -exact -integer $nearest_sites $best] < 0} {
+                lappend nearest_sites $best
+            }
+        }
+        set site_x    [lmap s $nearest_sites {lindex $site_x $s}]
+        set site_y    [lmap s $nearest_sites {lindex $site_y $s}]
+        set site_band [lmap s $nearest_sites {lindex $site_band $s}]
+        set sites     [llength $site_x]
+    }
 
     # Registers each site covers
     set cover2 [expr {$cover * $cover}]
@@ -347,6 +383,9 @@ proc insert_spare_cells {report_file} {
     set group_bands [lmap s $chosen {lindex $site_band $s}]
     set bare_bands {}
     foreach box $boxes {
+        if {$adding} {
+            break
+        }
         lassign $box band bx0 by0 bx1 by1
         if {[lsearch -exact $group_bands $band] >= 0 || $band eq "macro_rows"} {
             continue
@@ -397,6 +436,14 @@ proc insert_spare_cells {report_file} {
     set by_band   [dict create]
     set group_lines {}
     set group 0
+    if {$adding} {
+        foreach inst [$block getInsts] {
+            if {[regexp {^spare_g([0-9]+)_} [$inst getName] -> number]} {
+                set group [expr {max($group, [scan $number %d] + 1)}]
+            }
+        }
+    }
+    set first_group $group
     set power  [$block findNet VDD]
     set ground [$block findNet VSS]
     if {$power eq "NULL" || $ground eq "NULL"} {
@@ -538,7 +585,11 @@ proc insert_spare_cells {report_file} {
     set total [tcl::mathop::+ {*}[dict values $by_type]]
     set share [expr {100.0 * $total / $cells}]
     set summary [format "spares: %d cells in %d groups, %.1f%% of %d logic cells, %d of %d registers within %.0f um of a site" \
-        $total $group $share $cells [expr {$registers - $uncovered}] $registers $spare_cover]
+        $total [expr {$group - $first_group}] $share $cells [expr {$registers - $uncovered}] $registers \
+        [expr {$cover / $dbu}]]
+    if {$adding} {
+        set summary "$summary, added to the placed groups"
+    }
     set report [open $report_file w]
     puts $report $summary
     puts $report ""
@@ -607,6 +658,27 @@ proc nearest_distance {points x y} {
         set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
     }
     return $nearest
+}
+
+# Registers farther than limit um from the centre of every spare
+# group, by name
+proc spare_far_registers {limit} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set centres [spare_group_centres]
+    set far {}
+    foreach inst [$block getInsts] {
+        if {![is_logic_cell $inst] || [register_clock $inst] eq "NULL"} {
+            continue
+        }
+        lassign [cell_centre $inst] x y
+        set distance [expr {[nearest_distance $centres $x $y] / $dbu}]
+        if {$distance > $limit} {
+            puts [format "spares: %s %.1f um from the nearest group" [$inst getName] $distance]
+            lappend far [$inst getName]
+        }
+    }
+    return [lsort $far]
 }
 
 # Farthest register from the centre of its nearest spare group, and
