@@ -55,6 +55,12 @@ set route_passes       64
 set route_attempts     3
 set diode_cell         sg13g2_antennanp
 set antenna_rounds     3
+# A violation that the rounds leave is repaired again with this margin,
+# in percent of each ratio, and its net is routed anew. R38's hold
+# buffer on u_core.sram_addr[100] kept its Metal2 ratio at 280 against
+# 200 through three rounds, since the repair judged a shorter wire than
+# the router then laid.
+set antenna_margin     20
 set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set forwarded_ports    {out0_d[*] out0_valid out1_d[*] out1_valid pulse_gate[*]}
@@ -326,7 +332,7 @@ proc unannotated_drivers {} {
 # left as it is. Returns the round's figures.
 proc finish_round {name} {
     global cells_before nets_before round_start build_dir reports_dir pending_db protected
-    global route_passes diode_cell antenna_rounds filler_cells
+    global route_passes diode_cell antenna_rounds antenna_margin filler_cells
     set block [ord::get_db_block]
     set figures [dict create cells_added 0 cells_resized 0 cells_removed 0 diodes_added 0 \
         nets_rerouted 0 drc "not_run" antenna 0 route_s 0]
@@ -420,6 +426,22 @@ proc finish_round {name} {
             repair_antennas $diode_cell
             route_changes $name
         }
+        set left_report $reports_dir/5_3_eco_${name}_antennas_left.rpt
+        for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $left_report] > 0} {incr round} {
+            set nets [antenna_nets $left_report]
+            if {[llength $nets] == 0} {
+                error "eco $name: antenna violations with no net in $left_report"
+            }
+            puts "eco $name: antenna repair with a margin of $antenna_margin% on [join $nets {, }]"
+            repair_antennas $diode_cell -ratio_margin $antenna_margin
+            foreach net_name $nets {
+                set net [$block findNet $net_name]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            route_changes $name
+        }
         dict set figures diodes_added [expr {[diode_count] - $diodes_before}]
         dict set figures drc [drc_count $reports_dir/5_3_eco_${name}_drc.rpt]
     }
@@ -491,6 +513,21 @@ proc route_changes {name} {
             }
         }
     }
+}
+
+# Nets named in an antenna report, which must exist
+proc antenna_nets {report_file} {
+    if {![file exists $report_file]} {
+        error "eco: antenna report $report_file missing"
+    }
+    set source [open $report_file]
+    set nets [regexp -all -inline -line {^Net:\s+(\S+)} [read $source]]
+    close $source
+    set names {}
+    foreach {match name} $nets {
+        lappend names $name
+    }
+    return $names
 }
 
 # Markers in a router report, which must exist
