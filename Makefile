@@ -10,6 +10,10 @@ SHELL            := /bin/bash
 # ------------------------------------------------------------------
 
 DESIGN           := das_chip
+# The layout repeats byte for byte at this thread count: two builds of
+# one commit side by side wrote the same checkpoints from synthesis to
+# the filled GDS (R38). No other count was tried, so a layout built at
+# another one may differ from the released layer digests.
 NUM_THREADS      ?= 8
 PYTHON           ?= python3
 YOSYS            ?= yosys
@@ -211,25 +215,28 @@ signoff-early: $(BUILD_DIR)/3_1_place_gp.odb
 
 # Whole sign-off: the command on the routed and filled layout, then the
 # project's own checks, each of which runs even when another fails
-signoff-run: gds
+signoff-run: gds layer-digest
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/das_chip
 
 OWN_CHECKS       := scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
                     check-clock-insertion check-clock-insertion-selftest \
                     check-floorplan-routed route-layers route-layers-selftest \
-                    supply-em supply-em-selftest rail-em rail-em-selftest ir-report ir-report-selftest
+                    supply-em supply-em-selftest rail-em rail-em-selftest ir-report ir-report-selftest \
+                    layer-digest-selftest
 
 # The two sign-off runs go side by side: release 1.2's starts on its
 # GDS while revision B's stage, which reads release 1.2's final
 # database, builds its own. The own checks and the hand-off views of
 # each layout run even when the command finds an item open, and the
-# target fails if any of them failed.
-signoff: gds
+# target fails if any of them failed. Each level's layer digests are
+# made before its run, whose rebuilt item compares them with the
+# committed ones.
+signoff: gds layer-digest
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/das_chip \
 		> $(SIGNOFF_OUT)/das_chip.log 2>&1 & base_run=$$!; \
-	if $(MAKE) revision-b-synth revision-b-gds; then \
+	if $(MAKE) revision-b-synth revision-b-gds revision-b-layer-digest; then \
 		$(MAKE) revision-b-signoff-run > $(SIGNOFF_OUT)/das_chip_revision_b.log 2>&1 || status=1; \
 	else \
 		status=1; \
@@ -243,12 +250,14 @@ signoff: gds
 	exit $$status
 
 # Everything that runs without a layout
-test: check-model signoff-function revision-b-function reset-sim reset-sim-selftest
+test: check-model signoff-function revision-b-function reset-sim reset-sim-selftest layer-digest-selftest \
+      formal-pair-last formal-pair-last-selftest
 
 # The test command that CI runs
 ci: test flow-ci signoff-early
 
 include tests/verification.mk
+include tests/formal/formal.mk
 -include flow/backend.mk
 include flow/eco.mk
 include scripts/supply_em.mk
@@ -261,6 +270,7 @@ HANDOFF_REPORTS  := $(IR_EM_REPORTS)
 include scripts/handoff.mk
 
 include eco/revision_b/revision_b.mk
+include scripts/layer_digest.mk
 
 .PHONY: FORCE
 FORCE:

@@ -1187,8 +1187,9 @@ Central gap      0       0       0
 12.3 Placement
 --------------
 
-The groups are inserted after the scan chains are stitched and before the
-first detailed placement. Candidate sites lie on a 15 um grid over the core,
+The groups are inserted after the scan chains are stitched and the design
+is legalised once, so that the cover is taken on the places that the
+registers keep. Candidate sites lie on a 15 um grid over the core,
 and a site is free when a group of 30 um by six rows, with a margin of 5 um,
 stands clear of the SRAMs, their 5 um halo and every placement blockage. Of
 the free sites, the one that covers the most registers not yet covered
@@ -1198,6 +1199,16 @@ with a free site and no group yet gets one at the site nearest its logic,
 because placement repair moves cells into bands that global placement left
 empty. The cells of a group are set side by side in rows of up to 30 um, and
 detailed placement legalises them with the rest of the design.
+
+A group's cells fill its rows from the site's lower-left corner, and
+legalisation moves them, so a register within 140 um of a site can end
+farther from the group's centre. After that legalisation each register
+farther than 140 um from every group's centre is found by query, and gets
+a group of one set at the free site nearest to it, within 150 um; a
+second legalisation places those groups. In release 1.2 (R34 and R36) the
+cover was taken on global placement's own places, and legalisation then
+moved a register of the CORDIC vector stage 3 into the soft-blocked gap
+beside an SRAM row, 185.7 um from every group in the final layout.
 
 The central gap between the SRAM columns carries soft blockages at the
 height of the SRAM rows and holds only bus repeaters (section 7.3), so it
