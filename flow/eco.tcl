@@ -80,6 +80,19 @@ set open_rounds        2
 # an SRAM row. Such nets are repaired on the extracted parasitics and
 # routed again, for a set number of rounds.
 set drv_rounds         2
+# A driver with no stronger cell, such as a hold delay cell, gets this
+# buffer beside it instead. R38 left two dlygate4sd3_1 at 0.31 and 0.33
+# pF against 0.30.
+set drv_buffer_cell    sg13g2_buf_2
+
+# Setup is repaired again on the extracted parasitics, for a set number
+# of rounds, where the repair on the estimate leaves an endpoint short
+# once the wires are extracted. R38 ended with u_fmt1.fifo_count[2] at
+# -0.009 ns at slow, behind chains of buf_1 fanout buffers. The margin
+# of these rounds is smaller than the functional round's, so that they
+# change only the endpoints that are short or nearly so.
+set setup_rounds       2
+set setup_round_margin 0.05
 set reroute_nets       {}
 set round_keys         {cells_added cells_resized cells_removed diodes_added nets_rerouted drc antenna route_s}
 
@@ -704,7 +717,7 @@ proc stronger_master {name} {
 # extracted wires repair_design found such nets and changed nothing,
 # so the driver of each violating pin is also sized up one step.
 proc drv_session {} {
-    global drv_margin
+    global drv_margin drv_buffer_cell
     load_routed $::env(ECO_DB) $::env(ECO_PARASITICS)
     start_round
     estimate_changed_nets
@@ -734,10 +747,25 @@ proc drv_session {} {
         }
         dict set drivers [$inst getName] [[$inst getMaster] getName]
     }
+    set dbu [$block getDbUnitsPerMicron]
     dict for {name master} $drivers {
         set stronger [stronger_master $master]
         if {$stronger eq ""} {
-            puts "eco drv: $name ($master) has no stronger cell"
+            set inst [$block findInst $name]
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend outputs [[$iterm getNet] getName]
+                }
+            }
+            if {[llength $outputs] != 1} {
+                error "eco drv: $name ($master) has no stronger cell and [llength $outputs] output nets"
+            }
+            set box [$inst getBBox]
+            insert_buffer -net [lindex $outputs 0] -buffer_cell $drv_buffer_cell \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name eco_drv -net_name eco_drv_net
+            puts "eco drv: $name ($master) has no stronger cell, [lindex $outputs 0] buffered by $drv_buffer_cell"
             continue
         }
         replace_cell [get_cells $name] $stronger
@@ -746,6 +774,20 @@ proc drv_session {} {
     estimate_changed_nets
     check_annotation
     set figures [finish_round drv]
+    write_figures $::env(ECO_ROUND_FIGURES) $figures
+}
+
+# Repairs setup on the extracted parasitics of the pending database,
+# in a session of its own, and routes the changes
+proc setup_session {} {
+    global setup_round_margin setup_sequence repair_passes
+    load_routed $::env(ECO_DB) $::env(ECO_PARASITICS)
+    start_round
+    repair_timing -setup -setup_margin $setup_round_margin -sequence $setup_sequence \
+        -max_passes $repair_passes -skip_last_gasp -verbose
+    estimate_changed_nets
+    check_annotation
+    set figures [finish_round setup]
     write_figures $::env(ECO_ROUND_FIGURES) $figures
 }
 
@@ -805,6 +847,7 @@ if {[info exists ::env(ECO_STEP)]} {
         shift   { shift_session }
         open    { open_session }
         drv     { drv_session }
+        setup   { setup_session }
         default { error "eco: unknown step $::env(ECO_STEP)" }
     }
     exit
@@ -925,9 +968,37 @@ for {set round 1} {1} {incr round} {
     set shift_round [read_figures $reports_dir/5_3_eco_shift_round.fig $round_keys]
 }
 
-# Slew and load
+# Setup, then slew and load, on the extracted wires
 set drv_figures [dict create cells_added 0 cells_resized 0 cells_removed 0 diodes_added 0 \
     nets_rerouted 0 route_s 0]
+set setup_count 0
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+    set worst Inf
+    foreach corner $analysis_corners {
+        set after [read_figures $reports_dir/5_3_eco_after_$corner.fig $figure_keys]
+        set worst [expr {min($worst, [dict get $after setup_wns])}]
+    }
+    if {$worst >= 0} {
+        break
+    }
+    puts "eco: setup round $round, worst setup slack $worst ns"
+    incr setup_count
+    set round_file $reports_dir/5_3_eco_setup_$round.fig
+    file delete $round_file
+    run_session setup 5_3_eco_setup_$round [list ECO_DB $pending_db ECO_PARASITICS 5_3_eco_after \
+        ECO_ROUND_FIGURES $round_file]
+    set round_figures [read_figures $round_file $round_keys]
+    foreach key [dict keys $drv_figures] {
+        dict set drv_figures $key [expr {[dict get $drv_figures $key] + [dict get $round_figures $key]}]
+    }
+    foreach corner $analysis_corners {
+        run_session measure 5_3_eco_after_$corner \
+            [list ECO_DB $pending_db ECO_TAG after ECO_CORNER $corner]
+    }
+    run_session shift 5_3_eco_shift_after \
+        [list ECO_DB $pending_db ECO_PARASITICS 5_3_eco_after ECO_TAG after ECO_REPAIR 1]
+    set shift_round [read_figures $reports_dir/5_3_eco_shift_round.fig $round_keys]
+}
 set drv_count 0
 for {set round 1} {1} {incr round} {
     set after [read_figures $reports_dir/5_3_eco_after_slow.fig $figure_keys]
@@ -1016,6 +1087,7 @@ if {[llength $markers] == 0} {
     set markers [tcl::mathop::+ {*}$markers]
 }
 puts $summary [format "%-30s %12s %12s" "open nets routed again" - $open_count]
+puts $summary [format "%-30s %12s %12s" "setup rounds on extracted wires" - $setup_count]
 puts $summary [format "%-30s %12s %12s" "slew and load violators mended" - $drv_count]
 puts $summary [format "%-30s %12s %12s" "router markers" - $markers]
 puts $summary [format "%-30s %12s %12s" "antenna violations" $antenna_before [dict get $shift_round antenna]]
