@@ -90,9 +90,13 @@ set drv_buffer_cell    sg13g2_buf_2
 # once the wires are extracted. R38 ended with u_fmt1.fifo_count[2] at
 # -0.009 ns at slow, behind chains of buf_1 fanout buffers. The margin
 # of these rounds is smaller than the functional round's, so that they
-# change only the endpoints that are short or nearly so.
+# change only the endpoints that are short or nearly so, and they size
+# and swap pins only: a buffering move builds its tree from the global
+# route, which the pending database holds only in part (RSZ-0074 on
+# out1_d_core[1] in R38).
 set setup_rounds       2
 set setup_round_margin 0.05
+set setup_round_moves  sizeup,swap
 set reroute_nets       {}
 set round_keys         {cells_added cells_resized cells_removed diodes_added nets_rerouted drc antenna route_s}
 
@@ -777,13 +781,32 @@ proc drv_session {} {
     write_figures $::env(ECO_ROUND_FIGURES) $figures
 }
 
+# Both corners in one session skew the forwarded clocks, so their bus
+# and gate ports are left out of repair. The measure sessions time
+# them one corner at a time.
+#
+# A lockup latch that borrows time reads as a setup violation to
+# repair_timing, which cannot mend it and then repairs no endpoint
+# under the margin: in the first run on the band-split clock tree it
+# worked only on two lockup-latch D pins and left a far-bank read path
+# at 0.006 ns. Their D pins are left out of setup repair; the path
+# through each latch is timed at the next flop, and the measure
+# sessions and sign-off time the latches as they are.
+proc leave_out_of_repair {} {
+    global forwarded_ports
+    set_false_path -setup -to [get_ports $forwarded_ports]
+    set_false_path -hold  -to [get_ports $forwarded_ports]
+    set_false_path -setup -to [get_pins scan_lockup_*/D]
+}
+
 # Repairs setup on the extracted parasitics of the pending database,
 # in a session of its own, and routes the changes
 proc setup_session {} {
-    global setup_round_margin setup_sequence repair_passes
+    global setup_round_margin setup_round_moves repair_passes
     load_routed $::env(ECO_DB) $::env(ECO_PARASITICS)
+    leave_out_of_repair
     start_round
-    repair_timing -setup -setup_margin $setup_round_margin -sequence $setup_sequence \
+    repair_timing -setup -setup_margin $setup_round_margin -sequence $setup_round_moves \
         -max_passes $repair_passes -skip_last_gasp -verbose
     estimate_changed_nets
     check_annotation
@@ -872,20 +895,7 @@ run_session shift 5_3_eco_shift_before \
 load_routed 5_2_route.odb 5_3_eco_before
 set antenna_before [check_antennas]
 
-# Both corners in one session skew the forwarded clocks, so their bus
-# and gate ports are left out of repair here. The measure sessions time
-# them one corner at a time.
-set_false_path -setup -to [get_ports $forwarded_ports]
-set_false_path -hold  -to [get_ports $forwarded_ports]
-
-# A lockup latch that borrows time reads as a setup violation to
-# repair_timing, which cannot mend it and then repairs no endpoint
-# under the margin: in the first run on the band-split clock tree it
-# worked only on two lockup-latch D pins and left a far-bank read path
-# at 0.006 ns. Their D pins are left out of setup repair here; the path
-# through each latch is timed at the next flop, and the measure
-# sessions and sign-off time the latches as they are.
-set_false_path -setup -to [get_pins scan_lockup_*/D]
+leave_out_of_repair
 report_corner_slack $reports_dir/5_3_eco_func_pre_repair_timing.rpt
 
 # The ribs' double-width rule is dropped before the round. The ECO's
