@@ -28,3 +28,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/spi_receiver_on_core_reset.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------
+# Rebuilt masks
+# ------------------------------------------------------------------
+
+# The geometry digest of each layer of the final GDS, by
+# scripts/layer_digest.py, against the one committed from R38 (two
+# builds of commit 3cb271f side by side, which matched layer for
+# layer). A layout change is a new base, with new digests.
+[[rebuilt]]
+committed = "signoff/das_chip.layers.txt"
+built     = "build/das_chip/das_chip.layers.txt"
