@@ -458,8 +458,8 @@ Only a ``SIGNOFF PASS`` of the sign-off command counts as sign-off.
 9 Spare cells
 =============
 
-The core carries 892 spare cells in 69 groups for a change in the metal and
-via masks alone; the specification, section 12, gives their contents, ties
+The core of release 1.4's base carries 1,126 spare cells in 87 groups (R38;
+release 1.2 carried 892 in 69) for a change in the metal and via masks alone; the specification, section 12, gives their contents, ties
 and the steps of such a change. ``make spare-map`` reads the routed database
 and writes the map and list of every group, generated into
 ``doc/spare_cells.rst`` with the picture ``runs/das_chip_spares.png``: the
@@ -471,8 +471,12 @@ so a group's cells can be found in the database and in the netlist by name.
 10 Revisions
 ============
 
-Revision B (release 1.3) is release 1.2 changed in the metal and via layers
-alone, through its spare cells (specification, section 12.7). It keeps the
+Revision B is the base layout changed in the metal and via layers alone,
+through its spare cells (specification, section 12.7). Release 1.3 made it
+on release 1.2's layout as R36 built it; release 1.4 makes it, with the
+same stage script, on the base that ``make`` repeats layer for layer
+(R38), and the layer digests of both layouts are committed with the
+sign-off configurations. It keeps the
 die, pads, pinout, clocks and board timing of sections 1 to 3. At the pins
 it differs from revision A (releases 1.0 to 1.2) in the ID register and in
 ``pulse_gate[0]``.
@@ -522,8 +526,8 @@ and 4.5 to 4.7.
 11 Open items
 =============
 
-The design is not signed off. The items that stay open after run R36,
-release 1.3 (release 1.2 and revision B), are listed below.
+The design is not signed off. The items that stay open after run R38, the
+two builds of release 1.4's base and revision B, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -532,12 +536,12 @@ release 1.3 (release 1.2 and revision B), are listed below.
    * - Item
      - Figure and state
      - Kind
-   * - Spare group reach
-     - One register, which legalisation put in the central gap, stands
-       185.7 um from a spare group, against the aim of about 150 um (R34;
-       in R30, which has the same placement, every other register lay
-       within 146.3 um; section 9).
-     - Layout
+   * - Release 1.4
+     - The clean ``make signoff`` of release 1.4's commit from an empty
+       folder and ``signoff run --release`` of both configurations have
+       not been run. R38's layouts were judged by sign-off runs over the
+       pair's build (README, section 1.1).
+     - Release
    * - Routing check, top layer
      - The check counts 72 nets above TopMetal1, the 72 signal pad nets that
        the kit's bond pad joins to its I/O cell on TopMetal2 inside the pad
@@ -546,16 +550,15 @@ release 1.3 (release 1.2 and revision B), are listed below.
        Metal5 and the clock trunk alone on TopMetal1.
      - Fault of the check
    * - Floorplan check on revision B
-     - In R36 the check failed on revision B with one item for each of the
-       11 spares in use, because it held every spare to dont_touch. The
-       fixed rule counts a spare that drives a net as in use, and passes on
-       R36's databases when run by hand; it has not yet run inside a whole
-       make signoff.
+     - The rule that counts a spare that drives a net as in use has run on
+       R38's layouts through the make targets of the own checks, but not
+       yet inside a whole ``make signoff``.
      - Own check
    * - Revision B mutant
      - A hand-made mutant that holds the guard of ``pair_last_next`` at 1
-       survives the bench. The term is held to be redundant in function
-       mode, by argument and without a proof.
+       survives the bench. It is proven equivalent to revision B in
+       function mode (``scan_en`` low) by k-induction; with ``scan_en``
+       free it differs at RTL, a mode the bench does not run.
      - Verification
    * - Simultaneous switching in the I/O ring
      - The 40 outputs of 16 mA share 3 IOVDD and 3 IOVSS pads, and their

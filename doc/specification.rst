@@ -1135,26 +1135,29 @@ sg13g2_buf_2        1       repeater or delay
 12.2 Count
 ----------
 
-Run R34, the build of release 1.2, inserted 892 spare cells in 69 groups,
-three of them with a second set, as runs R29 and R30 did, and every one
-of them was still in the routed and filled layout. The
-613 gates and flops are 1.6% of the 38,900 logic cells, and 2.3% with their
-tie cells. The count of each cell type is listed below.
+Run R38, the two builds of release 1.4's base, inserted 1,126 spare cells
+in 87 groups: 70 groups from the cover, five of them with a second set,
+and 17 groups of one set for the 26 registers that the first
+legalisation left farther than 140 um from every group (section 12.3).
+Every one of them was still in the routed and filled layout. The 772
+gates and flops are 2.0% of the 38,900 logic cells, and 2.9% with their
+tie cells. The count of each cell type is listed below. Release 1.2 (R30,
+R34 and R36) carried 892 spare cells in 69 groups.
 
 ==================  ======
 Cell                Count
 ==================  ======
-sg13g2_inv_1        72
-sg13g2_nand2_1      72
-sg13g2_nor2_1       72
-sg13g2_a21oi_1      72
-sg13g2_xor2_1       72
-sg13g2_mux2_1       72
-sg13g2_buf_2        72
-sg13g2_sdfrbpq_1    109
-sg13g2_tielo        211
-sg13g2_tiehi        68
-Total               892
+sg13g2_inv_1        92
+sg13g2_nand2_1      92
+sg13g2_nor2_1       92
+sg13g2_a21oi_1      92
+sg13g2_xor2_1       92
+sg13g2_mux2_1       92
+sg13g2_buf_2        92
+sg13g2_sdfrbpq_1    128
+sg13g2_tielo        268
+sg13g2_tiehi        86
+Total               1,126
 ==================  ======
 
 The spare flops divide among the clock domains as follows.
@@ -1162,26 +1165,26 @@ The spare flops divide among the clock domains as follows.
 ==========  ===================  ===========
 Domain      Root net             Spare flops
 ==========  ===================  ===========
-clk_core    core_clk_core        61
-clk_adc     adc_clk_core         41
-clk_spi     spi_sclk_core        7
+clk_core    core_clk_core        75
+clk_adc     adc_clk_core         47
+clk_spi     spi_sclk_core        6
 ==========  ===================  ===========
 
-The groups of runs R30 and R34 lie in the bands of the floorplan as listed below, at
-global placement. Logic counts every standard cell of the design that is not
-a spare, tap, tie, filler, decap or antenna cell.
+The groups of run R38 lie in the bands of the floorplan as listed below,
+at global placement. Logic counts every standard cell of the design that
+is not a spare, tap, tie, filler, decap or antenna cell.
 
 ===============  ======  ======  ======
 Band             Logic   Groups  Spares
 ===============  ======  ======  ======
-West strip       7,296   12      147
-East strip       1,414   5       61
+West strip       7,300   12      154
+East strip       1,427   6       73
 South strip      84      1       12
-South channel    1,233   7       84
-Engine band      26,903  36      495
-North channel    1,955   7       84
+South channel    1,233   8       96
+Engine band      26,897  51      686
+North channel    1,956   8       96
 North strip      0       1       9
-Central gap      0       0       0
+Central gap      3       0       0
 ===============  ======  ======  ======
 
 12.3 Placement

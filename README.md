@@ -13,17 +13,110 @@ PLL in one shared engine, and streams the 16-bit phase of each bin on two source
 
 ![Routed das_chip](runs/das_chip_route.png)
 
-The picture shows the routed layout of revision B in run R36, release 1.3 (commit `71994dc`,
-layout built by `f5ad976`), without its filler cells or signal wires: the 16 um TopMetal2 supply
+The picture shows the routed layout of revision B in run R38 (commit `3cb271f`, on the base
+that `make` repeats), without its filler cells or signal wires: the 16 um TopMetal2 supply
 straps (red) across the core, the SRAM columns (state banks left, accumulator banks right) with
 the gap between them, the engine band between the two channels' macro rows, the capture
 registers in the channels beside their macros, the ADC domain on the west, formatter 0 in the
 east strip and formatter 1's output registers in the south strip. Revision B's cells stand where
-release 1.2 placed them, so release 1.2's layout looks the same at this scale.
+the base placed them, so the base looks the same at this scale.
 
 ## 1 Releases
 
-### 1.1 Release 1.3, revision B
+### 1.1 Release 1.4, the base that make repeats (in progress, not declared)
+
+Release 1.4 is to be release 1.2's RTL, constraints and floorplan built so that `make`
+repeats the layout exactly, with revision B applied to it by release 1.3's stage script. It is
+not declared yet: the clean `make signoff` of its commit from an empty folder and the
+`signoff run --release` of both configurations have not been run. What stands is listed below.
+
+* Release 1.2's layout as R34 built it cannot be rebuilt by `make`. R34 and R36 built it from
+  the same layout inputs at 8 threads and got different base layers (cell area 1,066,991
+  against 1,067,029 um2, wire length 3,651,831 against 3,648,695 um, register setup at slow
+  0.064 against 0.134 ns, hold at fast 0.112 against 0.110 ns), and release 1.3's revision B
+  was made on R36's base, not on the base that R34 handed off.
+* The cause (R37, [runs/r37_repeatable_build.rst](runs/r37_repeatable_build.rst)): synthesis,
+  floorplan, scan, grid and global placement wrote the same bytes in R34 and R36, and the
+  placement stage's databases differ in the orientation of 9 cells. `optimize_mirroring`
+  visits nets of equal length in the order of a hash table keyed by object address and
+  mirrored 21,080 cells in R34 and 21,081 in R36. Commit `cc04744` drops it (its gain was 1.7%
+  of the placed wire length). The clock tree, global route and detailed route, rerun from
+  R36's checkpoints on a loaded machine, wrote R36's bytes again, and placement rerun without
+  mirroring wrote the same bytes twice; no stage needed another thread count.
+* The spare insertion takes its cover on legal places, and each register left farther than 140
+  um from every group gets a group at the free site nearest to it (17 groups for 26 registers):
+  the central-gap register that R36 left 182.7 um from every group after global placement lies
+  142.1 um from one.
+* The ECO stage met three cases on the new placement and was made general for them (commits
+  `2487abd`, `779bb3b`, `3cb271f`): an antenna violation that three rounds of diodes leave is
+  repaired with a 20% margin and its net routed anew; a slew or load violator whose driver has
+  no stronger cell gets a buffer beside it; setup is repaired again on the extracted wires,
+  sizing and pin swaps only, where the repair on the estimate leaves an endpoint short.
+* R38 built the layout twice from empty folders, side by side, at 8 threads, at commit
+  `3cb271f` (the last try, from the ECO stage on, took 3,402 and 3,404 s): every checkpoint
+  from synthesis to the final database is the same bytes in both, and both GDS files carry the same geometry on all 57
+  layers, for release 1.4's base and for revision B (`scripts/compare_builds.sh`, `make
+  compare-builds OTHER=...`: `compare builds: PASS, 16 checkpoints equal` and `PASS, 4
+  checkpoints equal`). Revision B's stage ran on the new base unchanged: 11 spare gates, 31
+  nets rewired and rerouted, 0 router markers.
+* `scripts/layer_digest.py` writes a digest of each GDS layer's geometry (a hash tree over the
+  hierarchy, not the file's bytes). The digests of R38's two layouts are committed as
+  `signoff/das_chip.layers.txt` and `signoff/das_chip_revision_b.layers.txt`, and both sign-off
+  configurations name them in `[[rebuilt]]`, so every later `make signoff` compares the rebuilt
+  masks with them; `make signoff` makes each level's digest before its run. On a copy of the
+  GDS with one Metal3 wire moved by 1 um the item fails with
+  `fail signoff/das_chip.layers.txt: differs from build/das_chip/das_chip.layers.txt`, and the
+  digest file differs on `Metal3.drawing` alone.
+* The hand-made mutant of revision B that holds the `~pair_last_q` guard of `pair_last_next` at
+  1 is proven equivalent to revision B's capture unit by k-induction (`make formal-pair-last`,
+  k = 3 half-cycle steps, with the register settings, APPLY and data free and `scan_en` low);
+  the self-test sees a non-equivalent mutant fail with a counterexample. With `scan_en` free
+  as well the two differ at RTL (scan enable opens the clock gates so that the settings reload
+  between two pair edges), a mode in which the silicon's scan chains replace the function.
+* R38's sign-off, over the first build of the pair (not a release run; the build was not
+  empty at the start of the sign-off, and DRC ran as a run of its own beside the other checks,
+  `--only`): `das_chip`: 29 passed; failed: record; open: routing (the top-layer tool row,
+  tried again with the same 72 pad nets); `das_chip_revision_b`: 30 passed; failed: record;
+  open: routing; with rebuilt 1 of 1 in both, frozen 10 of 10 (base layers against the new
+  base), goals 7 of 7 (cells added, removed and moved 0, 32 nets rerouted against 40), bench 16
+  of 16 and 17 of 17, gate-level simulation 22 of 22 and 24 of 24, equivalence 6 of 6, slack 57
+  of 57, LVS 24 of 24, IR and power. The record item failed on one figure that moved with the
+  layout, `excepted_endpoints: 24400, recorded as 24412`; the release run renews
+  `runs/signoff.csv` with `--record`. The two DRC runs had not finished when this was written.
+* Own checks on R38's layouts, run through their make targets over the same build, not inside a
+  whole `make signoff`: on both, scan shift (16 chains, 718 cycles), reset simulation (ID 0xDA53
+  on revision B), clock insertion 2.486 ns and skew 0.493 ns, floorplan (routed 53.8%, placed
+  51.8%; 1,126 spares, farthest register 142.4 um; on revision B 11 spares counted in use), route
+  layers, supply EM (Metal1 margins 10.2% VDD and 19.8% VSS, against 13.8% and 14.3% in R36),
+  rail EM (51.6% and 45.3%) and the IR report, each with its self-test; on revision B the mask
+  comparison (`mask diff: PASS, changed Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2,
+  Via3, Via4`) and its self-test; the layer digest's self-test.
+
+Each figure that moved from R36 to R38 is listed below. R38's two builds are the same layout,
+and its figures were measured on the first.
+
+| Figure | Release 1.2 (R34) | Release 1.2 rebuilt (R36) | Release 1.4 base (R38) | Revision B on it (R38) |
+|---|---|---|---|---|
+| Register setup at slow (ECO stage, registers) | 0.064 ns | 0.134 ns | 0.205 ns | 0.205 ns |
+| Hold at fast | 0.112 ns | 0.110 ns | 0.086 ns | 0.086 ns |
+| Recovery at slow | 1.084 ns | 1.163 ns | 1.154 ns | 1.154 ns |
+| Power | 118.73 mW | 118.71 mW | 118.88 mW | 118.89 mW |
+| IR drop, VDD | 0.613% (6.62 mV) | 0.612% (6.61 mV) | 0.616% (6.66 mV) | 0.616% (6.66 mV) |
+| Cell area | 1,066,991 um2 | 1,067,029 um2 | 1,070,908 um2 | 1,070,908 um2 |
+| Wire length | 3,651,831 um | 3,648,695 um | 3,662,441 um | 3,665,208 um |
+| Spare cells | 892 in 69 groups | 892 in 69 groups | 1,126 in 87 groups | 1,115 free, 11 in use |
+| Farthest register from a spare group | 185.7 um | 185.7 um | 142.4 um | - |
+| Nets rerouted by revision B | - | - | - | 32 (R36: 31) |
+| Clock insertion / skew | 2.481 / 0.494 ns | 2.473 / 0.487 ns | 2.486 / 0.493 ns | 2.486 / 0.493 ns |
+| Supply EM margin, Metal1 VDD / VSS | 13.8% / 15.6% | 13.8% / 14.3% | 10.2% / 19.8% | 10.2% / 19.8% |
+
+Release 1.4 is declared only on a clean `make signoff` of its commit from an empty folder, in
+which both configurations end `SIGNOFF OPEN` on the routing top-layer row alone with rebuilt
+passed against the committed digests, and `make` ends with status 0; and on `signoff run
+--release` of both. Neither has been run.
+
+
+### 1.2 Release 1.3, revision B
 
 Release 1.3 is commit `71994dc`, revision B of `das_chip`: a metal-only change on release 1.2's
 routed layout through its spare cells (specification section 12.7). It holds `pulse_gate[0]`
@@ -110,7 +203,7 @@ stops at DRT-0155, and the review finding B5 that moved ID bit 0 off the reset t
 and list of revision B's layout are in [doc/spare_cells.rst](doc/spare_cells.rst), and the host
 tells the revisions apart by ID ([doc/integration.rst](doc/integration.rst), section 10).
 
-### 1.2 Release 1.2
+### 1.3 Release 1.2
 
 Release 1.2 is commit `afe0ae8`. Its layout is built by commit `1efa5c4`, once, by
 `make signoff NUM_THREADS=8 SIGNOFF_JOBS=14 HANDOFF_RUN=R34 SIGNOFF_FLAGS=--record` in the
@@ -171,7 +264,7 @@ figure that moved.
 * The rail check is new (`make rail-em`), and the hand-off's reports folder also holds its
   report; both EM reports carry their verdicts (17 files against 16).
 
-### 1.3 Release 1.1
+### 1.4 Release 1.1
 
 Release 1.1 is commit `095521b`, built once by `make signoff NUM_THREADS=8 SIGNOFF_JOBS=14`
 in the project's usual place with `build/` linked to an empty folder (run R28,
@@ -206,7 +299,7 @@ R28 builds the layout of run R27 (commit `a35658a`, R26's routing with the ECO s
 slow-data repair, built from a copied folder): `095521b` changes only documents and the
 hand-off manifest, and the ECO stage's summary and every sign-off figure of R28 equal R27's.
 
-### 1.4 Release 1.0
+### 1.5 Release 1.0
 
 Release 1.0 is commit `f531fd1`, built once by `make signoff` from a clean checkout into an
 empty build folder (run R21, [runs/r21_release.rst](runs/r21_release.rst)). It did not close.
@@ -254,41 +347,47 @@ commit `a35658a` mends.
 
 The targets are listed below against release 1.0 (run R21, commit `f531fd1`), release 1.1
 (run R28, commit `095521b`), release 1.2 (run R34, commit `afe0ae8`, whose layout commit
-`1efa5c4` builds) and release 1.3, revision B (run R36, commit `71994dc`, whose layout commit
-`f5ad976` builds). Records of every run are in [runs/](runs/README.rst).
+`1efa5c4` builds), release 1.3, revision B (run R36, commit `71994dc`, whose layout commit
+`f5ad976` builds), and R38, the two builds of release 1.4's base and revision B at commit
+`3cb271f` with their sign-off over the first build (not a release run; release 1.4 is not
+declared). Records of every run are in [runs/](runs/README.rst).
 
-| Target | Limit | R21 (release 1.0) | R28 (release 1.1) | R34 (release 1.2) | R36 (release 1.3, revision B) | State |
-|---|---|---|---|---|---|---|
-| Bench, all eleven runs (RTL) | pass | 16 of 16 items | 16 of 16 | 16 of 16 | 17 of 17 (twelve runs, eight new cases) | closed |
-| bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | 100.0 | 100.0 | 100.0 | closed |
-| Mutants, all / control | 85% / 70% | 86.7% / 85% | pass | 86.7% / 85% | 86.7% / 85% | closed, four survivors listed (R18) |
-| Line / branch coverage | 90% / 90% | 98.7% / 98.0% | pass | 98.7% / 98.0% | 98.7% / 98.0% | closed |
-| Gate-level bench | pass | 22 of 22 | 22 of 22 | 22 of 22 | 24 of 24 | closed |
-| Equivalence, final netlist to synthesis and RTL | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6, to the patched RTL | closed |
-| Clock-domain crossings | listed and structured | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | closed |
-| Die area, square at 53% | 8,996,000 to 9,261,000 um2 | 9,127,166 um2 (3,021.12 um) | same | same | same | closed |
-| Core utilization, routed | 53% +- 1 | 53.7% (placed 51.5%) | 53.7% (placed 51.5%) | 53.7% (placed 51.7%), spares counted | 53.7%, spares counted | closed |
-| Setup, all modes and corners | >= 0 | -0.030 ns (formatter 1 FIFO, slow) | 0.210 ns (R26: -0.012 ns) | 0.064 ns (CORDIC stage 4 register, slow; R30: 0.109 ns) | 0.134 ns (formatter 1 FIFO count, slow) | closed |
-| Hold, all modes and corners | >= 0 | 0.058 ns | 0.054 ns | 0.112 ns | 0.110 ns | closed |
-| Clocks: port skew, clock-pin slew | pass | 33 of 33 | 33 of 33 | 33 of 33 | 33 of 33 | closed |
-| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.754 ns / 0.798 ns | 2.463 ns / 0.465 ns | 2.481 ns / 0.494 ns (R29: 0.658 ns) | 2.475 ns / 0.489 ns | closed |
-| Slew, capacitance, fanout | pass | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | closed |
-| Opens (routing, parasitics, LVS) | none | 9 clock nets open | none | none | none | closed |
-| Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off counts the kit's bond pads | same | same, tried again | same, tried again | open (tool) |
-| Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV) | 0.725% (VDD, 7.83 mV); 9.79 mV at 1.25x, 54.7% margin to 2% | 0.613% (VDD, 6.62 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | 0.612% (VDD, 6.61 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | closed |
-| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, VDD 30.2%, VSS 11.7% | pass, VDD margin 13.8%, VSS 15.6% (R30, 6 um TopMetal2 straps: VSS -0.9%) | pass, VDD margin 13.8%, VSS 14.3% | closed |
-| Metal1 rails on their own metal at 1.25x (own rail check) | 0.42 mA/um | not run | not run | pass, VDD margin 51.6%, VSS 47.7% | pass, VDD margin 51.6%, VSS 47.8% | closed |
-| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | pass | pass, 863 rules, 0 markers | pass, 0 markers | closed |
-| LVS | pass | 23 of 24 (opens) | 24 of 24 | 24 of 24 | 24 of 24 | closed |
-| Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | same | same | same | closed |
-| Four-state reset simulation (own check) | no unknown output | pass | pass | pass | pass, patched copy (ID 0xDA53) | closed |
-| SRAM read capture register to its macro pins (specification section 10.2) | 50 um | not measured | 315 of 512 past, worst 706 um | all 512 within 47.6 um | all 512 within 47.6 um | closed |
-| Worst SRAM read slack at slow: after detailed route / after the ECO stage | >= 0 | not measured | 0.006 ns / 0.210 ns | 0.679 ns / 0.675 ns | not measured on revision B | closed |
-| Revision B frozen layout: ports, pins, outline, clock tree, base layers, top metals | unchanged | - | - | - | 10 of 10 | closed |
-| Revision B cells added, removed, moved / nets rerouted | 0 / 40 | - | - | - | 0, 0, 0 / 31 | closed |
-| Revision B masks against release 1.2's GDS (own mask comparison) | Metal1 to Metal5, Via1 to Via4 only | - | - | - | pass | closed |
-| Floorplan check on revision B (own check) | pass | - | - | - | failed in R36 on the spares in use; pass after commit 71994dc, by hand on R36's database | open until a whole run |
-| Spare cells for metal-only changes | in every band with logic | none | none | 892 in 69 groups, all 7 bands with logic | 881 free, 11 in use by revision B | closed |
+| Target | Limit | R21 (release 1.0) | R28 (release 1.1) | R34 (release 1.2) | R36 (release 1.3, revision B) | R38 (release 1.4 base and revision B, not a release run) | State |
+|---|---|---|---|---|---|---|---|
+| Bench, all eleven runs (RTL) | pass | 16 of 16 items | 16 of 16 | 16 of 16 | 17 of 17 (twelve runs, eight new cases) | 16 of 16; 17 of 17 on revision B | closed |
+| bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 | closed |
+| Mutants, all / control | 85% / 70% | 86.7% / 85% | pass | 86.7% / 85% | 86.7% / 85% | 86.7% / 85% | closed, four survivors listed (R18) |
+| Line / branch coverage | 90% / 90% | 98.7% / 98.0% | pass | 98.7% / 98.0% | 98.7% / 98.0% | 98.7% / 98.0% | closed |
+| Gate-level bench | pass | 22 of 22 | 22 of 22 | 22 of 22 | 24 of 24 | 22 of 22; 24 of 24 | closed |
+| Equivalence, final netlist to synthesis and RTL | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6, to the patched RTL | 6 of 6 | closed |
+| Clock-domain crossings | listed and structured | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | closed |
+| Die area, square at 53% | 8,996,000 to 9,261,000 um2 | 9,127,166 um2 (3,021.12 um) | same | same | same | same | closed |
+| Core utilization, routed | 53% +- 1 | 53.7% (placed 51.5%) | 53.7% (placed 51.5%) | 53.7% (placed 51.7%), spares counted | 53.7%, spares counted | 53.8% (placed 51.8%), spares counted | closed |
+| Setup, all modes and corners | >= 0 | -0.030 ns (formatter 1 FIFO, slow) | 0.210 ns (R26: -0.012 ns) | 0.064 ns (CORDIC stage 4 register, slow; R30: 0.109 ns) | 0.134 ns (formatter 1 FIFO count, slow) | 0.205 ns (registers, ECO stage at slow); sign-off 57 of 57 | closed |
+| Hold, all modes and corners | >= 0 | 0.058 ns | 0.054 ns | 0.112 ns | 0.110 ns | 0.086 ns | closed |
+| Clocks: port skew, clock-pin slew | pass | 33 of 33 | 33 of 33 | 33 of 33 | 33 of 33 | 33 of 33 | closed |
+| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.754 ns / 0.798 ns | 2.463 ns / 0.465 ns | 2.481 ns / 0.494 ns (R29: 0.658 ns) | 2.475 ns / 0.489 ns | 2.486 ns / 0.493 ns, the same on revision B | closed |
+| Slew, capacitance, fanout | pass | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | closed |
+| Opens (routing, parasitics, LVS) | none | 9 clock nets open | none | none | none | none | closed |
+| Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off counts the kit's bond pads | same | same, tried again | same, tried again | same, tried again | open (tool) |
+| Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV) | 0.725% (VDD, 7.83 mV); 9.79 mV at 1.25x, 54.7% margin to 2% | 0.613% (VDD, 6.62 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | 0.612% (VDD, 6.61 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | 0.616% (VDD, 6.66 mV) | closed |
+| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, VDD 30.2%, VSS 11.7% | pass, VDD margin 13.8%, VSS 15.6% (R30, 6 um TopMetal2 straps: VSS -0.9%) | pass, VDD margin 13.8%, VSS 14.3% | pass, VDD margin 10.2%, VSS 19.8%, the same on revision B | closed |
+| Metal1 rails on their own metal at 1.25x (own rail check) | 0.42 mA/um | not run | not run | pass, VDD margin 51.6%, VSS 47.7% | pass, VDD margin 51.6%, VSS 47.8% | pass, VDD margin 51.6%, VSS 45.3% | closed |
+| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | pass | pass, 863 rules, 0 markers | pass, 0 markers | not finished when this was written | closed |
+| LVS | pass | 23 of 24 (opens) | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | closed |
+| Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | same | same | same | pass, 16 chains, 718 shift cycles | closed |
+| Four-state reset simulation (own check) | no unknown output | pass | pass | pass | pass, patched copy (ID 0xDA53) | pass | closed |
+| SRAM read capture register to its macro pins (specification section 10.2) | 50 um | not measured | 315 of 512 past, worst 706 um | all 512 within 47.6 um | all 512 within 47.6 um | all 512 within 47.6 um | closed |
+| Worst SRAM read slack at slow: after detailed route / after the ECO stage | >= 0 | not measured | 0.006 ns / 0.210 ns | 0.679 ns / 0.675 ns | not measured on revision B | not measured | closed |
+| Revision B frozen layout: ports, pins, outline, clock tree, base layers, top metals | unchanged | - | - | - | 10 of 10 | 10 of 10, against the new base | closed |
+| Revision B cells added, removed, moved / nets rerouted | 0 / 40 | - | - | - | 0, 0, 0 / 31 | 0, 0, 0 / 32 | closed |
+| Revision B masks against release 1.2's GDS (own mask comparison) | Metal1 to Metal5, Via1 to Via4 only | - | - | - | pass | pass, Metal1 to Metal5 and Via1 to Via4 | closed |
+| Floorplan check on revision B (own check) | pass | - | - | - | failed in R36 on the spares in use; pass after commit 71994dc, by hand on R36's database | pass through its make target on R38's build, 11 spares in use counted | open until a whole run |
+| Spare cells for metal-only changes | in every band with logic | none | none | 892 in 69 groups, all 7 bands with logic | 881 free, 11 in use by revision B | 1,126 in 87 groups, all 7 bands with logic; farthest register 142.4 um; revision B: 1,115 free, 11 in use | closed |
+| Layout repeats: two builds of one commit side by side | same checkpoints and layer digests | - | - | - | R34 and R36 differ from placement on | pass, both levels, all 57 layers | closed |
+| Rebuilt masks against the committed layer digests (sign-off) | equal | - | - | - | not applicable | 1 of 1 in both configurations | closed |
+| Guard mutant of revision B (formal proof) | equivalent or a bench case | - | - | - | survives, argued | equivalent in function mode, k-induction, k = 3 | closed |
+| Release 1.4: clean make signoff with status 0, and --release on both | run | - | - | - | - | not run | open |
 
 The routing check's top-layer item counts the 72 signal pad nets that the kit's bond pad joins
 to its I/O cell on TopMetal2; it stays open in signoff/pending as a fault of the check, and the
@@ -305,15 +404,15 @@ The RTL is frozen at commit `a5254ca`: `rtl/` and `design.json` are unchanged si
 routed run or test has called for a change to it. Revision B's two function changes are kept
 as patches in `eco/revision_b/` that `make` applies to a copy, so that `rtl/` still builds
 release 1.2's layout. The loop_ki_shift0 survivor of the mutant
-runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R34
-holds 1,066,991 um2 of standard cells, spares included, and 1,801,229 um2 of SRAMs on a
+runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R38
+holds 1,070,908 um2 of standard cells, spares included, and 1,801,229 um2 of SRAMs on a
 5,336,793 um2 core.
 
 ## 4 Use
 
 The project needs these tools on the path: `signoff` (the sign-off command, which judges
 every check of the design), `yosys`, `openroad`, `verilator`, `iverilog`, `klayout` and
-`python3`, with the IHP SG13G2 PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' platform files
+`python3`, with SymbiYosys (`sby`) and Yices for the formal proof, and the IHP SG13G2 PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' platform files
 in `$FLOW_HOME`. Only a `SIGNOFF PASS` of `signoff run signoff/das_chip.toml` counts as sign-off.
 
 The test command, which `.ci/run` calls, is:
@@ -324,7 +423,9 @@ It checks the model and the generated cases, runs `signoff run signoff/das_chip.
 lock,design,bench,coverage,mutants,faults` and, on the patched copy that `make revision-b-src`
 writes, `signoff run signoff/das_chip_revision_b.toml --only lock,design,bench`, the reset simulation and its self-test, the flow
 through global placement with its constraint and supply checks, `signoff run --early` on the
-placed database, and the floorplan check with its self-test.
+placed database, and the floorplan check with its self-test. It also runs the layer digest's
+self-test and the proof of revision B's guard mutant with its self-test (`make
+formal-pair-last formal-pair-last-selftest`, SymbiYosys with Yices).
 
 `make signoff` rebuilds every result from committed files: release 1.2's layout from synthesis
 through the ECO stage to the filled GDS and its whole sign-off run, and beside that run the
@@ -339,6 +440,16 @@ the figures, and `REVB_HANDOFF_RUN` names the run in revision B's hand-off manif
 stage can be run alone (`make place`, `make route`, `make eco`, `make gds`), and a stage reruns
 only when the content of its inputs changes. `build/` is a link to a folder outside the
 checkout, made by hand.
+
+The layout repeats exactly at `NUM_THREADS=8`: two builds of one commit write the same
+checkpoints and the same GDS geometry (R38). `make layer-digest` and `make
+revision-b-layer-digest` write the geometry digest of each GDS layer beside each level's
+build, and `make signoff` makes them before each sign-off run, whose rebuilt item compares them
+with `signoff/das_chip.layers.txt` and `signoff/das_chip_revision_b.layers.txt`. A change to
+the layout is therefore a new base, with new digests and a new release. `make compare-builds
+OTHER=FOLDER` names the first checkpoint at which two build folders differ. A release run
+goes from one commit, start to end, in a clone of its own: the checkout never moves under a
+running make.
 
 The project's own checks cover what the sign-off command does not measure, each with a
 self-test that must catch a bad input: the scan shift simulation (`make scan-sim`), the
