@@ -24,7 +24,7 @@ R06    clock tree, routing, GDS           GDS           -1.52     -22.1     -3.2
 R07    whole sign-off on R06's layout     sign-off      -2.37     -109.4    -0.24      0         -      -           25f96c4
 R08    DRC with the denser fill, EM       sign-off      -         -         -          -         20475  -           821d143
 R09    seeds, clock balance, shift hold   global route  0.00      0         0.051      8,334     -      -           fa73fba
-R10    TopMetal1 spine on R09's placement clock tree    0.00      0         -          -         -      -           fa73fba
+R10    TopMetal1 spine, R09's placement   clock tree    0.00      0         -          -         -      -           fa73fba
 R11    routed layout, whole sign-off      sign-off      -0.79     -10.48    -0.22      0         0      994,750     69fbc7f
 R12    port balance to the clock mean     partial       -1.03     -19.72    -0.11      0         -      990,700     5d084dc
 R13    supply straps at the core edges    partial       -1.21     -37.84    -0.07      0         -      990,936     bd77ae4

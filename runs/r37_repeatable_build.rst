@@ -262,8 +262,12 @@ wrote, and failed on one count that moved with the layout::
 A release run renews the file with ``--record``. The routing item is open
 on the 72 signal pad nets of the top-layer tool row, as before. Rebuilt
 passed 1 of 1 in both, frozen 10 of 10 on revision B against the new base,
-and goals 7 of 7 with 32 nets rerouted. The two DRC runs had not finished
-when this record was written.
+and goals 7 of 7 with 32 nets rerouted.
+
+DRC was not measured. With ``-j 2`` the command checked the kit's full rule
+deck in one process on each layout, instead of the six parts it runs with
+``-j 7``; both processes were still running after more than 90 minutes
+and were stopped at the end of the session.
 
 The own checks ran through their make targets over the same build; they
 were not run inside a whole ``make signoff``. Their results are listed
@@ -292,4 +296,5 @@ Layer digest self-test             pass
 
 The clean ``make signoff`` of release 1.4's commit from an empty folder and
 ``signoff run --release`` on both configurations were not run, so release
-1.4 is not declared. The hand-off views of R38 were not built.
+1.4 is not declared. DRC of R38's layouts and their hand-off views were
+not run to the end.

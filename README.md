@@ -82,7 +82,9 @@ not declared yet: the clean `make signoff` of its commit from an empty folder an
   of 16 and 17 of 17, gate-level simulation 22 of 22 and 24 of 24, equivalence 6 of 6, slack 57
   of 57, LVS 24 of 24, IR and power. The record item failed on one figure that moved with the
   layout, `excepted_endpoints: 24400, recorded as 24412`; the release run renews
-  `runs/signoff.csv` with `--record`. The two DRC runs had not finished when this was written.
+  `runs/signoff.csv` with `--record`. DRC was not measured on R38: run with two jobs, the
+  command checked the full rule deck in one process, which had not finished after more than
+  90 minutes and was stopped at the end of the session.
 * Own checks on R38's layouts, run through their make targets over the same build, not inside a
   whole `make signoff`: on both, scan shift (16 chains, 718 cycles), reset simulation (ID 0xDA53
   on revision B), clock insertion 2.486 ns and skew 0.493 ns, floorplan (routed 53.8%, placed
@@ -373,7 +375,7 @@ declared). Records of every run are in [runs/](runs/README.rst).
 | Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV) | 0.725% (VDD, 7.83 mV); 9.79 mV at 1.25x, 54.7% margin to 2% | 0.613% (VDD, 6.62 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | 0.612% (VDD, 6.61 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | 0.616% (VDD, 6.66 mV) | closed |
 | Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, VDD 30.2%, VSS 11.7% | pass, VDD margin 13.8%, VSS 15.6% (R30, 6 um TopMetal2 straps: VSS -0.9%) | pass, VDD margin 13.8%, VSS 14.3% | pass, VDD margin 10.2%, VSS 19.8%, the same on revision B | closed |
 | Metal1 rails on their own metal at 1.25x (own rail check) | 0.42 mA/um | not run | not run | pass, VDD margin 51.6%, VSS 47.7% | pass, VDD margin 51.6%, VSS 47.8% | pass, VDD margin 51.6%, VSS 45.3% | closed |
-| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | pass | pass, 863 rules, 0 markers | pass, 0 markers | not finished when this was written | closed |
+| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | pass | pass, 863 rules, 0 markers | pass, 0 markers | not measured (run stopped unfinished) | closed |
 | LVS | pass | 23 of 24 (opens) | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | closed |
 | Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | same | same | same | pass, 16 chains, 718 shift cycles | closed |
 | Four-state reset simulation (own check) | no unknown output | pass | pass | pass | pass, patched copy (ID 0xDA53) | pass | closed |
