@@ -66,7 +66,8 @@ table's order, which follows the addresses that the session's allocations
 happened to give the nets. Nothing in the flow fixes those, and a mirrored
 cell changes the next decision, so the count can differ by one cell.
 
-The candidates named in the issue were ruled in or out as follows.
+The usual causes of a build that does not repeat were ruled in or out as
+follows.
 
 ==============================================  =========================================================
 Candidate                                       Finding
