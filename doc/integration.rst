@@ -389,30 +389,31 @@ Setup / hold uncertainty                 1.20 ns / 0.05 ns
 7 Measured figures
 ==================
 
-The figures below were measured on the routed and filled layout of run R34,
-release 1.2 (commit 1efa5c4 builds it by ``make signoff`` from an empty
-build folder), by its sign-off run and the project's
-checks. Power is the power of the sustained workload, both channels streaming
+The figures below were measured on the routed and filled layout of run R39,
+release 1.4 (commit 3662ac2 builds it by ``make signoff`` from an empty
+build folder, and two earlier builds of the same layout inputs in R38 gave
+the same layout), by its sign-off run and the project's checks. Revision B
+gives the same figures within 0.01 mW of power. Power is the power of the sustained workload, both channels streaming
 at 100 M bin updates/s, in func at the slow corner. The electromigration
 figures scale the currents of that workload by 1.25.
 
 ===========================================  ========================  ===========================  =====
 Figure                                       Limit                     Measured                     Run
 ===========================================  ========================  ===========================  =====
-Workload power, func, slow                   none                      118.7 mW                     R34
-Static IR drop, VDD, at 1 x power            1.6% (17.3 mV)            0.613% (6.62 mV)             R34
-Static IR drop, VDD, at 1.25 x power         2% (21.6 mV)              8.27 mV, margin 61.7%        R34
-Supply EM, worst VDD segment (Metal1 rail)   0.42 mA/um                0.3619 mA/um, margin 13.8%   R34
-Supply EM, worst VSS segment (Metal1 rail)   0.42 mA/um                0.3545 mA/um, margin 15.6%   R34
-Metal1 rails on their own metal, VDD / VSS   0.42 mA/um                margins 51.6% / 47.7%        R34
-Clock insertion from the core_clk pad        3.5 ns                    2.481 ns                     R34
-Clock skew from the core_clk pad             0.6 ns                    0.494 ns                     R34
-Worst register setup slack, slow             0 ns                      0.064 ns                     R34
-Worst SRAM read slack, slow                  0 ns                      0.675 ns                     R34
-Worst recovery slack, func, slow             0 ns                      1.084 ns                     R34
-Worst hold slack, fast                       0 ns                      0.112 ns                     R34
-Output setup slack, slow                     0 ns                      3.49 ns                      R34
-Scan chains                                  within 10% of equal       16 of 589 to 590 flops       R34
+Workload power, func, slow                   none                      118.9 mW                     R39
+Static IR drop, VDD, at 1 x power            1.6% (17.3 mV)            0.616% (6.66 mV)             R39
+Static IR drop, VDD, at 1.25 x power         2% (21.6 mV)              8.32 mV, margin 61.5%        R39
+Supply EM, worst VDD segment (Metal1 rail)   0.42 mA/um                0.3770 mA/um, margin 10.2%   R39
+Supply EM, worst VSS segment (Metal1 rail)   0.42 mA/um                0.3369 mA/um, margin 19.8%   R39
+Metal1 rails on their own metal, VDD / VSS   0.42 mA/um                margins 51.6% / 45.3%        R39
+Clock insertion from the core_clk pad        3.5 ns                    2.486 ns                     R39
+Clock skew from the core_clk pad             0.6 ns                    0.493 ns                     R39
+Worst register setup slack, slow             0 ns                      0.205 ns                     R39
+Worst SRAM read slack, slow                  0 ns                      0.671 ns                     R39
+Worst recovery slack, func, slow             0 ns                      1.154 ns                     R39
+Worst hold slack, fast                       0 ns                      0.086 ns                     R39
+Output setup slack, slow                     0 ns                      3.50 ns                      R39
+Scan chains                                  within 10% of equal       16 of 589 to 590 flops       R39
 Lockup latches                               none                      3                            R21
 ===========================================  ========================  ===========================  =====
 
@@ -458,8 +459,8 @@ Only a ``SIGNOFF PASS`` of the sign-off command counts as sign-off.
 9 Spare cells
 =============
 
-The core of release 1.4's base carries 1,126 spare cells in 87 groups (R38;
-release 1.2 carried 892 in 69) for a change in the metal and via masks alone; the specification, section 12, gives their contents, ties
+The core of release 1.4's base carries 1,126 spare cells in 87 groups (R38
+and R39; release 1.2 carried 892 in 69) for a change in the metal and via masks alone; the specification, section 12, gives their contents, ties
 and the steps of such a change. ``make spare-map`` reads the routed database
 and writes the map and list of every group, generated into
 ``doc/spare_cells.rst`` with the picture ``runs/das_chip_spares.png``: the
@@ -475,7 +476,7 @@ Revision B is the base layout changed in the metal and via layers alone,
 through its spare cells (specification, section 12.7). Release 1.3 made it
 on release 1.2's layout as R36 built it; release 1.4 makes it, with the
 same stage script, on the base that ``make`` repeats layer for layer
-(R38), and the layer digests of both layouts are committed with the
+(R38, R39), and the layer digests of both layouts are committed with the
 sign-off configurations. It keeps the
 die, pads, pinout, clocks and board timing of sections 1 to 3. At the pins
 it differs from revision A (releases 1.0 to 1.2) in the ID register and in
@@ -491,8 +492,8 @@ registers. The values it can read are listed below.
 =========  ==================================================
 ID read    Meaning
 =========  ==================================================
-0xDA52     Revision A, releases 1.0 to 1.2
-0xDA53     Revision B, release 1.3
+0xDA52     Revision A, releases 1.0 to 1.2 and 1.4's base
+0xDA53     Revision B, releases 1.3 and 1.4
 0x0000     No answer, because the core was in reset
 =========  ==================================================
 
@@ -526,8 +527,9 @@ and 4.5 to 4.7.
 11 Open items
 =============
 
-The design is not signed off. The items that stay open after run R38, the
-two builds of release 1.4's base and revision B, are listed below.
+The design is not signed off. The items that stay open after run R39,
+release 1.4's clean ``make signoff`` of its base and revision B, are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -536,12 +538,6 @@ two builds of release 1.4's base and revision B, are listed below.
    * - Item
      - Figure and state
      - Kind
-   * - Release 1.4
-     - The clean ``make signoff`` of release 1.4's commit from an empty
-       folder and ``signoff run --release`` of both configurations have
-       not been run. R38's layouts were judged by sign-off runs over the
-       pair's build (README, section 1.1).
-     - Release
    * - Routing check, top layer
      - The check counts 72 nets above TopMetal1, the 72 signal pad nets that
        the kit's bond pad joins to its I/O cell on TopMetal2 inside the pad
@@ -549,11 +545,6 @@ two builds of release 1.4's base and revision B, are listed below.
        layer check stands in and passes, with all signal wires on Metal2 to
        Metal5 and the clock trunk alone on TopMetal1.
      - Fault of the check
-   * - Floorplan check on revision B
-     - The rule that counts a spare that drives a net as in use has run on
-       R38's layouts through the make targets of the own checks, but not
-       yet inside a whole ``make signoff``.
-     - Own check
    * - Revision B mutant
      - A hand-made mutant that holds the guard of ``pair_last_next`` at 1
        survives the bench. It is proven equivalent to revision B in

@@ -1135,9 +1135,9 @@ sg13g2_buf_2        1       repeater or delay
 12.2 Count
 ----------
 
-Run R38, the two builds of release 1.4's base, inserted 1,126 spare cells
-in 87 groups: 70 groups from the cover, five of them with a second set,
-and 17 groups of one set for the 26 registers that the first
+Runs R38 and R39, the three builds of release 1.4's base, inserted
+1,126 spare cells in 87 groups: 70 groups from the cover, five of them
+with a second set, and 17 groups of one set for the 26 registers that the first
 legalisation left farther than 140 um from every group (section 12.3).
 Every one of them was still in the routed and filled layout. The 772
 gates and flops are 2.0% of the 38,900 logic cells, and 2.9% with their
@@ -1170,8 +1170,8 @@ clk_adc     adc_clk_core         47
 clk_spi     spi_sclk_core        6
 ==========  ===================  ===========
 
-The groups of run R38 lie in the bands of the floorplan as listed below,
-at global placement. Logic counts every standard cell of the design that
+The groups of runs R38 and R39 lie in the bands of the floorplan as
+listed below, at global placement. Logic counts every standard cell of the design that
 is not a spare, tap, tie, filler, decap or antenna cell.
 
 ===============  ======  ======  ======
@@ -1265,8 +1265,9 @@ floorplan check leaves them out of its scan flop counts by their names.
 12.7 Revision B
 ---------------
 
-Revision B (release 1.3) is a metal-only change of release 1.2 (run R34)
-made through its spare cells. It changes two functions, and the interface
+Revision B is a metal-only change of the base layout made through its
+spare cells: release 1.3 made it on release 1.2 as run R36 built it, and
+release 1.4 on the base that ``make`` repeats (run R39). It changes two functions, and the interface
 specification, sections 3.1 and 4.2, gives both at the pins:
 
 * ``pulse_gate[0]`` is held at 0 in the last pair of every period

@@ -53,4 +53,5 @@ R35    revision B stage on R34's layout   sign-off (B)  0.06      0         0.11
 R36    release 1.3, clean make signoff    sign-off      0.13      0         0.110      0         0      1,067,029   f5ad976
 R37    stage reruns, first difference     placement     -         -         -          -         -      -           a27e0bd
 R38    two builds side by side            sign-off      0.21      0         0.086      0         -      1,070,908   3cb271f
+R39    release 1.4, clean make signoff    sign-off      0.21      0         0.086      0         0      1,070,908   3662ac2
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========

@@ -14,7 +14,7 @@ PLL in one shared engine, and streams the 16-bit phase of each bin on two source
 ![Routed das_chip](runs/das_chip_route.png)
 
 The picture shows the routed layout of revision B in run R38 (commit `3cb271f`, on the base
-that `make` repeats), without its filler cells or signal wires: the 16 um TopMetal2 supply
+that `make` repeats; R39, release 1.4's run, built the same layout), without its filler cells or signal wires: the 16 um TopMetal2 supply
 straps (red) across the core, the SRAM columns (state banks left, accumulator banks right) with
 the gap between them, the engine band between the two channels' macro rows, the capture
 registers in the channels beside their macros, the ADC domain on the west, formatter 0 in the
@@ -23,13 +23,44 @@ the base placed them, so the base looks the same at this scale.
 
 ## 1 Releases
 
-### 1.1 Release 1.4, the base that make repeats (in progress, not declared)
+### 1.1 Release 1.4, the base that make repeats
 
-Release 1.4 is to be release 1.2's RTL, constraints and floorplan built so that `make`
-repeats the layout exactly, with revision B applied to it by release 1.3's stage script. It is
-not declared yet: the clean `make signoff` of its commit from an empty folder and the
-`signoff run --release` of both configurations have not been run. What stands is listed below.
+Release 1.4 is commit `3662ac2`: release 1.2's RTL, constraints and floorplan, built so that
+`make` repeats the layout exactly, with revision B applied to it by release 1.3's stage script.
+Both layouts are built by one `make signoff NUM_THREADS=8 SIGNOFF_JOBS=7 HANDOFF_RUN=R39
+REVB_HANDOFF_RUN=R39 SIGNOFF_FLAGS=--record` in a clone of that commit with `build/` linked to an
+empty folder (run R39, [runs/r39_release_1_4.rst](runs/r39_release_1_4.rst)), in 11,476 s (3 h
+11 min), with make's status 0. The checkout did not move during the run. The commit after it
+adds R39's recorded figures (`runs/signoff.csv`) and its records, and no layout input; on it both
+hand-off manifests were written again over the same build. Neither layout is signed off,
+because only a `SIGNOFF PASS` is.
 
+* Sign-off in R39, as the run ends: `SIGNOFF OPEN das_chip (not signed off): 30 passed; open:
+  routing; not applicable: frozen, levels, record` and `SIGNOFF OPEN das_chip_revision_b (not
+  signed off): 31 passed; open: routing; not applicable: levels, record`. The routing item is
+  open on its top-layer tool row alone (the same 72 pad nets, tried again). Rebuilt passed 1 of
+  1 in both, against the layer digests committed from R38; revision B's frozen item passed 10
+  of 10 on base layers and top metals against R39's own base, its goals 7 of 7. DRC with the
+  kit's full deck passed 3 of 3 in both (5,031 and 5,405 s), LVS 24 of 24, slack 57 of 57.
+* `signoff run --release` on both configurations over the same build, after the run had
+  written `runs/signoff.csv`: `SIGNOFF FAIL das_chip (not signed off): 31 passed; failed:
+  routing; not applicable: frozen, levels` and `SIGNOFF FAIL das_chip_revision_b (not signed
+  off): 32 passed; failed: routing; not applicable: levels`. Under `--release` nothing may be
+  open, so the pending top-layer tool row counts as failed; the record item passed 17 of 17 in
+  both.
+* Every own check passed inside the run on both layouts, each with its self-test: scan shift
+  (16 chains, 718 cycles), reset simulation (ID 0xDA53 on revision B), clock insertion 2.486 ns
+  and skew 0.493 ns, floorplan (routed 53.8%, placed 51.8%; 1,126 spares in all 7 bands with
+  logic, farthest register 142.4 um; on revision B 11 spares counted in use, the spare rule
+  inside a whole `make signoff` for the first time), route layers, supply EM (Metal1 margins
+  10.2% VDD and 19.8% VSS), rail EM (51.6% and 45.3%), the IR report, the layer digest's
+  self-test, revision B's mask comparison (`mask diff: PASS, changed Metal1, Metal2, Metal3,
+  Metal4, Metal5, Via1, Via2, Via3, Via4`) and the hand-off of both (17 files each).
+* Repeat: every checkpoint of R39, from synthesis to the final database of both levels, is the
+  same bytes as in the first of R38's two side-by-side builds of commit `3cb271f`, and both GDS
+  files carry the same geometry on all 57 layers (`compare builds: PASS, 16 checkpoints equal`
+  and `PASS, 5 checkpoints equal`). Release 1.4's base has been built three times with one
+  result.
 * Release 1.2's layout as R34 built it cannot be rebuilt by `make`. R34 and R36 built it from
   the same layout inputs at 8 threads and got different base layers (cell area 1,066,991
   against 1,067,029 um2, wire length 3,651,831 against 3,648,695 um, register setup at slow
@@ -73,31 +104,11 @@ not declared yet: the clean `make signoff` of its commit from an empty folder an
   the self-test sees a non-equivalent mutant fail with a counterexample. With `scan_en` free
   as well the two differ at RTL (scan enable opens the clock gates so that the settings reload
   between two pair edges), a mode in which the silicon's scan chains replace the function.
-* R38's sign-off, over the first build of the pair (not a release run; the build was not
-  empty at the start of the sign-off, and DRC ran as a run of its own beside the other checks,
-  `--only`): `das_chip`: 29 passed; failed: record; open: routing (the top-layer tool row,
-  tried again with the same 72 pad nets); `das_chip_revision_b`: 30 passed; failed: record;
-  open: routing; with rebuilt 1 of 1 in both, frozen 10 of 10 (base layers against the new
-  base), goals 7 of 7 (cells added, removed and moved 0, 32 nets rerouted against 40), bench 16
-  of 16 and 17 of 17, gate-level simulation 22 of 22 and 24 of 24, equivalence 6 of 6, slack 57
-  of 57, LVS 24 of 24, IR and power. The record item failed on one figure that moved with the
-  layout, `excepted_endpoints: 24400, recorded as 24412`; the release run renews
-  `runs/signoff.csv` with `--record`. DRC was not measured on R38: run with two jobs, the
-  command checked the full rule deck in one process, which had not finished after more than
-  90 minutes and was stopped at the end of the session.
-* Own checks on R38's layouts, run through their make targets over the same build, not inside a
-  whole `make signoff`: on both, scan shift (16 chains, 718 cycles), reset simulation (ID 0xDA53
-  on revision B), clock insertion 2.486 ns and skew 0.493 ns, floorplan (routed 53.8%, placed
-  51.8%; 1,126 spares, farthest register 142.4 um; on revision B 11 spares counted in use), route
-  layers, supply EM (Metal1 margins 10.2% VDD and 19.8% VSS, against 13.8% and 14.3% in R36),
-  rail EM (51.6% and 45.3%) and the IR report, each with its self-test; on revision B the mask
-  comparison (`mask diff: PASS, changed Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2,
-  Via3, Via4`) and its self-test; the layer digest's self-test.
 
-Each figure that moved from R36 to R38 is listed below. R38's two builds are the same layout,
-and its figures were measured on the first.
+Each figure that moved is listed below, for release 1.2 as R34 handed it off, as R36 rebuilt it,
+and release 1.4 as R39 built it (R38's two builds gave the same figures).
 
-| Figure | Release 1.2 (R34) | Release 1.2 rebuilt (R36) | Release 1.4 base (R38) | Revision B on it (R38) |
+| Figure | Release 1.2 (R34) | Release 1.2 rebuilt (R36) | Release 1.4 base (R39) | Revision B on it (R39) |
 |---|---|---|---|---|
 | Register setup at slow (ECO stage, registers) | 0.064 ns | 0.134 ns | 0.205 ns | 0.205 ns |
 | Hold at fast | 0.112 ns | 0.110 ns | 0.086 ns | 0.086 ns |
@@ -106,17 +117,19 @@ and its figures were measured on the first.
 | IR drop, VDD | 0.613% (6.62 mV) | 0.612% (6.61 mV) | 0.616% (6.66 mV) | 0.616% (6.66 mV) |
 | Cell area | 1,066,991 um2 | 1,067,029 um2 | 1,070,908 um2 | 1,070,908 um2 |
 | Wire length | 3,651,831 um | 3,648,695 um | 3,662,441 um | 3,665,208 um |
+| Excepted endpoints (sign-off) | 24,416 | 24,412 | 24,400 | 24,400 |
 | Spare cells | 892 in 69 groups | 892 in 69 groups | 1,126 in 87 groups | 1,115 free, 11 in use |
 | Farthest register from a spare group | 185.7 um | 185.7 um | 142.4 um | - |
 | Nets rerouted by revision B | - | - | - | 32 (R36: 31) |
 | Clock insertion / skew | 2.481 / 0.494 ns | 2.473 / 0.487 ns | 2.486 / 0.493 ns | 2.486 / 0.493 ns |
 | Supply EM margin, Metal1 VDD / VSS | 13.8% / 15.6% | 13.8% / 14.3% | 10.2% / 19.8% | 10.2% / 19.8% |
+| Rail EM margin, VDD / VSS | 51.6% / 47.7% | 51.6% / 47.8% | 51.6% / 45.3% | 51.6% / 45.3% |
+| Make signoff wall time | 2 h 22 min (base alone) | 3 h 13 min | 3 h 11 min, both layouts | - |
 
-Release 1.4 is declared only on a clean `make signoff` of its commit from an empty folder, in
-which both configurations end `SIGNOFF OPEN` on the routing top-layer row alone with rebuilt
-passed against the committed digests, and `make` ends with status 0; and on `signoff run
---release` of both. Neither has been run.
-
+The supply EM margin on VDD fell from 13.8% to 10.2% with the new placement; it passes. The
+flow's own final timing report times all corners in one session and reads -0.441 ns setup and
+-1.822 ns hold on the forwarded clocks' output ports, as R34's and R36's did; sign-off times one
+corner a session and passes them (runs/r39_release_1_4.rst, section 7).
 
 ### 1.2 Release 1.3, revision B
 
@@ -350,11 +363,11 @@ commit `a35658a` mends.
 The targets are listed below against release 1.0 (run R21, commit `f531fd1`), release 1.1
 (run R28, commit `095521b`), release 1.2 (run R34, commit `afe0ae8`, whose layout commit
 `1efa5c4` builds), release 1.3, revision B (run R36, commit `71994dc`, whose layout commit
-`f5ad976` builds), and R38, the two builds of release 1.4's base and revision B at commit
-`3cb271f` with their sign-off over the first build (not a release run; release 1.4 is not
-declared). Records of every run are in [runs/](runs/README.rst).
+`f5ad976` builds), and release 1.4, the base that make repeats and revision B on it (run R39,
+commit `3662ac2`; R38's two side-by-side builds of commit `3cb271f` gave the same layout and
+figures). Records of every run are in [runs/](runs/README.rst).
 
-| Target | Limit | R21 (release 1.0) | R28 (release 1.1) | R34 (release 1.2) | R36 (release 1.3, revision B) | R38 (release 1.4 base and revision B, not a release run) | State |
+| Target | Limit | R21 (release 1.0) | R28 (release 1.1) | R34 (release 1.2) | R36 (release 1.3, revision B) | R39 (release 1.4, base and revision B) | State |
 |---|---|---|---|---|---|---|---|
 | Bench, all eleven runs (RTL) | pass | 16 of 16 items | 16 of 16 | 16 of 16 | 17 of 17 (twelve runs, eight new cases) | 16 of 16; 17 of 17 on revision B | closed |
 | bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 | closed |
@@ -375,21 +388,21 @@ declared). Records of every run are in [runs/](runs/README.rst).
 | Static IR drop at workload power | 1.6% | 0.73% (VDD, 7.87 mV) | 0.725% (VDD, 7.83 mV); 9.79 mV at 1.25x, 54.7% margin to 2% | 0.613% (VDD, 6.62 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | 0.612% (VDD, 6.61 mV); 8.27 mV at 1.25x, 61.7% margin to 2% | 0.616% (VDD, 6.66 mV) | closed |
 | Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 31.8%, VSS 9.5% | pass, VDD 30.2%, VSS 11.7% | pass, VDD margin 13.8%, VSS 15.6% (R30, 6 um TopMetal2 straps: VSS -0.9%) | pass, VDD margin 13.8%, VSS 14.3% | pass, VDD margin 10.2%, VSS 19.8%, the same on revision B | closed |
 | Metal1 rails on their own metal at 1.25x (own rail check) | 0.42 mA/um | not run | not run | pass, VDD margin 51.6%, VSS 47.7% | pass, VDD margin 51.6%, VSS 47.8% | pass, VDD margin 51.6%, VSS 45.3% | closed |
-| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | pass | pass, 863 rules, 0 markers | pass, 0 markers | not measured (run stopped unfinished) | closed |
+| DRC with density | pass | M2.d 2, M3.d 14 on the open nets' stubs (release mode: pass) | pass | pass, 863 rules, 0 markers | pass, 0 markers | pass, 3 of 3 in both (full deck; release mode 3 of 3) | closed |
 | LVS | pass | 23 of 24 (opens) | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | closed |
 | Scan shift, every chain (own check) | shift | pass, 16 chains, 718 shift cycles | same | same | same | pass, 16 chains, 718 shift cycles | closed |
 | Four-state reset simulation (own check) | no unknown output | pass | pass | pass | pass, patched copy (ID 0xDA53) | pass | closed |
 | SRAM read capture register to its macro pins (specification section 10.2) | 50 um | not measured | 315 of 512 past, worst 706 um | all 512 within 47.6 um | all 512 within 47.6 um | all 512 within 47.6 um | closed |
-| Worst SRAM read slack at slow: after detailed route / after the ECO stage | >= 0 | not measured | 0.006 ns / 0.210 ns | 0.679 ns / 0.675 ns | not measured on revision B | not measured | closed |
+| Worst SRAM read slack at slow: after detailed route / after the ECO stage | >= 0 | not measured | 0.006 ns / 0.210 ns | 0.679 ns / 0.675 ns | not measured on revision B | 0.597 ns at global route; the flow reports it after detailed route and the ECO stage no more | closed |
 | Revision B frozen layout: ports, pins, outline, clock tree, base layers, top metals | unchanged | - | - | - | 10 of 10 | 10 of 10, against the new base | closed |
 | Revision B cells added, removed, moved / nets rerouted | 0 / 40 | - | - | - | 0, 0, 0 / 31 | 0, 0, 0 / 32 | closed |
 | Revision B masks against release 1.2's GDS (own mask comparison) | Metal1 to Metal5, Via1 to Via4 only | - | - | - | pass | pass, Metal1 to Metal5 and Via1 to Via4 | closed |
-| Floorplan check on revision B (own check) | pass | - | - | - | failed in R36 on the spares in use; pass after commit 71994dc, by hand on R36's database | pass through its make target on R38's build, 11 spares in use counted | open until a whole run |
+| Floorplan check on revision B (own check) | pass | - | - | - | failed in R36 on the spares in use; pass after commit 71994dc, by hand on R36's database | pass inside make signoff, 11 spares in use counted | closed |
 | Spare cells for metal-only changes | in every band with logic | none | none | 892 in 69 groups, all 7 bands with logic | 881 free, 11 in use by revision B | 1,126 in 87 groups, all 7 bands with logic; farthest register 142.4 um; revision B: 1,115 free, 11 in use | closed |
-| Layout repeats: two builds of one commit side by side | same checkpoints and layer digests | - | - | - | R34 and R36 differ from placement on | pass, both levels, all 57 layers | closed |
+| Layout repeats: two builds of one commit side by side | same checkpoints and layer digests | - | - | - | R34 and R36 differ from placement on | pass, both levels, all 57 layers (R38's two builds and R39) | closed |
 | Rebuilt masks against the committed layer digests (sign-off) | equal | - | - | - | not applicable | 1 of 1 in both configurations | closed |
 | Guard mutant of revision B (formal proof) | equivalent or a bench case | - | - | - | survives, argued | equivalent in function mode, k-induction, k = 3 | closed |
-| Release 1.4: clean make signoff with status 0, and --release on both | run | - | - | - | - | not run | open |
+| Release 1.4: clean make signoff with status 0, and --release on both | run | - | - | - | - | status 0, both SIGNOFF OPEN on the routing tool row alone; --release: both SIGNOFF FAIL on that row alone | closed |
 
 The routing check's top-layer item counts the 72 signal pad nets that the kit's bond pad joins
 to its I/O cell on TopMetal2; it stays open in signoff/pending as a fault of the check, and the
@@ -406,7 +419,7 @@ The RTL is frozen at commit `a5254ca`: `rtl/` and `design.json` are unchanged si
 routed run or test has called for a change to it. Revision B's two function changes are kept
 as patches in `eco/revision_b/` that `make` applies to a copy, so that `rtl/` still builds
 release 1.2's layout. The loop_ki_shift0 survivor of the mutant
-runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R38
+runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed design of R39
 holds 1,070,908 um2 of standard cells, spares included, and 1,801,229 um2 of SRAMs on a
 5,336,793 um2 core.
 
@@ -429,22 +442,23 @@ placed database, and the floorplan check with its self-test. It also runs the la
 self-test and the proof of revision B's guard mutant with its self-test (`make
 formal-pair-last formal-pair-last-selftest`, SymbiYosys with Yices).
 
-`make signoff` rebuilds every result from committed files: release 1.2's layout from synthesis
+`make signoff` rebuilds every result from committed files: release 1.4's base layout (release 1.2's RTL) from synthesis
 through the ECO stage to the filled GDS and its whole sign-off run, and beside that run the
-synthesis of revision B's patched RTL, its metal-only stage on release 1.2's final database, its
+synthesis of revision B's patched RTL, its metal-only stage on the base's final database, its
 GDS and its whole sign-off run, then the project's own checks and the hand-off views of both
 layouts. It took 2 h 24 min in R21, 3 h 15 min in R28 (beside another run), 2 h 56 min in R30
 (beside two development runs) and 2 h 22 min in R34 (beside the CI run for its first 23 minutes)
 at `NUM_THREADS=8 SIGNOFF_JOBS=14` for release 1.2 alone, and 3 h 13 min in R36 for both
 layouts at `NUM_THREADS=8 SIGNOFF_JOBS=7` (two sign-off runs of 7 jobs side by side, beside
-development runs). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves
+development runs), and 3 h 11 min in R39, release 1.4, alone on the machine until its sign-off
+runs ended. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves
 the figures, and `REVB_HANDOFF_RUN` names the run in revision B's hand-off manifest. Each
 stage can be run alone (`make place`, `make route`, `make eco`, `make gds`), and a stage reruns
 only when the content of its inputs changes. `build/` is a link to a folder outside the
 checkout, made by hand.
 
 The layout repeats exactly at `NUM_THREADS=8`: two builds of one commit write the same
-checkpoints and the same GDS geometry (R38). `make layer-digest` and `make
+checkpoints and the same GDS geometry (R38, and R39 again). `make layer-digest` and `make
 revision-b-layer-digest` write the geometry digest of each GDS layer beside each level's
 build, and `make signoff` makes them before each sign-off run, whose rebuilt item compares them
 with `signoff/das_chip.layers.txt` and `signoff/das_chip_revision_b.layers.txt`. A change to
@@ -460,7 +474,7 @@ routed design (`make check-floorplan`, `make check-floorplan-routed`), the core 
 and skew (`make check-clock-insertion`), the routing layers (`make route-layers`), supply
 electromigration (`make supply-em`), the Metal1 rails solved on their own metal (`make
 rail-em`) and the IR report (`make ir-report`). For revision B, `make revision-b` runs the
-metal-only stage on release 1.2's final database, `make revision-b-gds` streams it,
+metal-only stage on the base's final database, `make revision-b-gds` streams it,
 `make revision-b-checks` runs the same own checks on its layout together with the mask
 comparison against release 1.2's GDS (`make revision-b-mask-diff`, with a self-test), and
 `make revision-b-handoff` builds its hand-off views in `build/das_chip_revision_b/handoff/`.
@@ -485,9 +499,10 @@ faster than the slow one, and an empty view. The folder holds the files listed b
 | das_chip.slow.spef, das_chip.typ.spef, das_chip.fast.spef | routed parasitics, capacitance scaled by 1.12 at slow and 0.88 at fast |
 | das_chip_func.sdc, das_chip_capture.sdc, das_chip_shift.sdc | each mode's constraints as the final stage applies them |
 | reports/ | IR drop report with the VDD drop map, supply EM report and rail EM report, each with its verdict |
-| README.txt | every file with its size, SHA-256 and contents, the commit of the hand-off scripts and the sign-off run (`make handoff HANDOFF_RUN=R34`) |
+| README.txt | every file with its size, SHA-256 and contents, the commit of the hand-off scripts and the sign-off run (`make handoff HANDOFF_RUN=R39`) |
 
-In release 1.3 both manifests, release 1.2's and revision B's (`make revision-b-handoff`, in
+In release 1.4 both manifests name run R39 and the commit that records it, on which they
+were written again over R39's build. In release 1.3 both manifests, release 1.2's and revision B's (`make revision-b-handoff`, in
 `build/das_chip_revision_b/handoff/`), name commit `71994dc` and run R36. In release 1.2 the
 manifest named commit `afe0ae8` and run R34; in release 1.1 it named `095521b` and R28.
 
