@@ -194,11 +194,20 @@ the flow's own report was not changed to time one corner a session.
 ================
 
 The manifests that the run wrote name run R39 and ``3662ac2-dirty``
-(section 6). They are written again over the same build, at the commit
-that adds this record, by::
+(section 6). They were written again over the same build, in the same
+clone brought to commit a6d4b3f, which adds this record and no layout
+input, by::
 
    make handoff handoff-selftest HANDOFF_RUN=R39
    make revision-b-handoff REVB_HANDOFF_RUN=R39
+
+Only the manifest step ran again; the views were left as the run wrote
+them. Both end ``handoff: PASS, 17 files`` with the three self-test cases
+caught, and both manifests now read ``by the hand-off scripts at commit
+a6d4b3f`` and ``Sign-off run: R39``. ``make revision-b-spare-map
+REVB_HANDOFF_RUN=R39`` wrote the spare map again from R39's revision B
+database: the picture is the same bytes as R38's, and the list differs
+in the run it names alone.
 
 9 Not run
 =========

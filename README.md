@@ -31,8 +31,8 @@ Both layouts are built by one `make signoff NUM_THREADS=8 SIGNOFF_JOBS=7 HANDOFF
 REVB_HANDOFF_RUN=R39 SIGNOFF_FLAGS=--record` in a clone of that commit with `build/` linked to an
 empty folder (run R39, [runs/r39_release_1_4.rst](runs/r39_release_1_4.rst)), in 11,476 s (3 h
 11 min), with make's status 0. The checkout did not move during the run. The commit after it
-adds R39's recorded figures (`runs/signoff.csv`) and its records, and no layout input; on it both
-hand-off manifests were written again over the same build. Neither layout is signed off,
+adds R39's recorded figures (`runs/signoff.csv`) and its records, and no layout input; on it,
+`a6d4b3f`, both hand-off manifests were written again over the same build. Neither layout is signed off,
 because only a `SIGNOFF PASS` is.
 
 * Sign-off in R39, as the run ends: `SIGNOFF OPEN das_chip (not signed off): 30 passed; open:
@@ -501,8 +501,8 @@ faster than the slow one, and an empty view. The folder holds the files listed b
 | reports/ | IR drop report with the VDD drop map, supply EM report and rail EM report, each with its verdict |
 | README.txt | every file with its size, SHA-256 and contents, the commit of the hand-off scripts and the sign-off run (`make handoff HANDOFF_RUN=R39`) |
 
-In release 1.4 both manifests name run R39 and the commit that records it, on which they
-were written again over R39's build. In release 1.3 both manifests, release 1.2's and revision B's (`make revision-b-handoff`, in
+In release 1.4 both manifests name run R39 and commit `a6d4b3f`, which records it and at which
+they were written again over R39's build. In release 1.3 both manifests, release 1.2's and revision B's (`make revision-b-handoff`, in
 `build/das_chip_revision_b/handoff/`), name commit `71994dc` and run R36. In release 1.2 the
 manifest named commit `afe0ae8` and run R34; in release 1.1 it named `095521b` and R28.
 
