@@ -17,8 +17,8 @@ it from an empty build folder, in a clone of commit 3662ac2 with
    make signoff NUM_THREADS=8 SIGNOFF_JOBS=7 HANDOFF_RUN=R39 REVB_HANDOFF_RUN=R39 SIGNOFF_FLAGS=--record
 
 The checkout stayed at 3662ac2 from start to end; nothing else ran on the
-machine during the layout stages. The run took 11,476 s (3 h 11 min), from 02:48 to 06:00 UTC, and ended with
-make's status 0. Commits after 3cb271f, the commit that R38 built twice,
+machine during the layout stages. The run took 11,476 s (3 h 11 min),
+from 02:48 to 06:00 UTC, and ended with make's status 0. Commits after 3cb271f, the commit that R38 built twice,
 change the layer digests, the sign-off configurations' comments and
 documents, and no layout input.
 
@@ -44,8 +44,8 @@ Stream, seal ring, fill                124
 Revision B synthesis (patched RTL)     25
 Revision B stage                       291       11 spares, 31 nets rewired
 Revision B stream, seal ring, fill     148
-Sign-off, release 1.4 base             5,097      DRC 5,031 s of it
-Sign-off, revision B                   5,486      DRC 5,405 s of it
+Sign-off, release 1.4 base             5,097     with the layer digest; DRC passed at 5,031
+Sign-off, revision B                   5,486     from its GDS; DRC passed at 5,405
 Own checks and hand-off, both          1,335
 =====================================  ========  ==========================================
 
@@ -132,9 +132,9 @@ Their last lines are::
    SIGNOFF FAIL das_chip_revision_b (not signed off): 32 passed; failed: routing; not applicable: levels
 
 Under ``--release`` nothing may stay open, so the pending top-layer tool
-row counts as failed there, as in R28 and R34. The record item passed 17 of 17 in both
-against the figures that the run had just written, rebuilt 1 of 1, and
-DRC 3 of 3 in release mode, in which the sign-off command leaves out the
+row counts as failed there, as in R28 and R34. The record item passed 17
+of 17 in both against the figures that the run had just written, rebuilt
+1 of 1, and DRC 3 of 3 in release mode, in which the sign-off command leaves out the
 kit's extra rules for a release of over 10,000 cells (1,557 and 2,007 s).
 Every other item passed; the only failed item is routing's top_layer, on
 the same 72 pad nets.
