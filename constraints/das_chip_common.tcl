@@ -135,3 +135,11 @@ set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks {clk_core clk_ou
 # Core to SPI: read data and acknowledge toggle
 set_max_delay 8.5106 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
+
+# spi_cs_n to core: the chip-select synchroniser u_core.u_spi.u_sync_cs_n
+# is the only core flop that spi_cs_n reaches. Its input delay is given
+# against clk_spi, so the bound is that budget plus one core period. The
+# arrival only decides the core cycle in which the sample is taken, and a
+# frame reads the result from its sixth edge (interface specification,
+# section 2.2).
+set_max_delay 26.5106 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks {clk_core clk_out0 clk_out1}]

@@ -56,6 +56,16 @@ set spi_inputs   [get_ports {spi_mosi spi_cs_n}]
 
 set_input_delay  -clock clk_adc  -max 10.0 $adc_inputs
 set_input_delay  -clock clk_adc  -min  5.0 $adc_inputs
+
+# The ADC data pins are also the scan inputs, and a chain may begin on a
+# clk_core flop. The tester drives every clock pin in phase, so the pins
+# are given the same timing against clk_core as well: a chain head on
+# clk_core is then timed for setup and hold from its pin, a check that
+# the ADC to core crossing exceptions below would otherwise remove.
+# Heads on clk_spi are timed from the clk_adc reference, since no
+# exception lies between those two clocks.
+set_input_delay  -clock clk_core -max 10.0 -add_delay $adc_inputs
+set_input_delay  -clock clk_core -min  5.0 -add_delay $adc_inputs
 set_input_delay  -clock clk_spi  -max 10.0 $spi_inputs
 set_input_delay  -clock clk_spi  -min  5.0 $spi_inputs
 set_output_delay -clock clk_core -max  5.0 $core_outputs

@@ -58,8 +58,27 @@ module das_core (
     // SPI frame logic is held in reset while cs_n is high, except in test mode
     wire spi_frame_rst_n   = rst_n & (~spi_cs_n | test_mode);
 
-    // Formatter truncation, any datapath reset of the channels
-    wire fmt_trunc         = ~core_dp_rst_n | ~xing_core_rst_n;
+    // Formatter truncation: any datapath reset of the channels, and the
+    // 40 core cycles after an ADC reset. An ADC reset leaves the
+    // scheduler and engine running, and a word issued before it leaves
+    // the engine up to 31 cycles after its issue, so the hold drops
+    // those words instead of letting them open a pulse after the reset.
+    // A core reset clears the hold, since it empties the engine.
+    reg  [5:0] adc_trunc_count;
+
+    always @(posedge core_clk or negedge core_dp_rst_n) begin
+        if (!core_dp_rst_n) begin
+            adc_trunc_count <= 6'd0;
+        end
+        else if (adc_soft_active) begin
+            adc_trunc_count <= 6'd40;
+        end
+        else if (adc_trunc_count != 6'd0) begin
+            adc_trunc_count <= adc_trunc_count - 6'd1;
+        end
+    end
+
+    wire fmt_trunc         = ~core_dp_rst_n | ~xing_core_rst_n | (adc_trunc_count != 6'd0);
 
     das_reset_sync u_rst_core_sys (
         .clk        (core_clk),
@@ -104,6 +123,7 @@ module das_core (
     wire        apply_ack_toggle;
     wire        apply_pending;
     wire [1:0]  shadow_chan_en;
+    wire [1:0]  adc_chan_en;
     wire [15:0] shadow_period;
     wire [11:0] shadow_bin_offset;
     wire [10:0] shadow_bin_count;
@@ -399,7 +419,7 @@ module das_core (
         .fifo1_zero        (fifo1_zero),
         .fifo1_pulse_num   (fifo1_pulse_num),
         .fifo1_bin_count   (fifo1_bin_count),
-        .chan_en           (shadow_chan_en),
+        .chan_en           (adc_chan_en),
         .apply_pending     (apply_pending),
         .acc_pulses        (acc_pulses),
         .acc_arm           (acc_arm),
@@ -653,6 +673,9 @@ module das_core (
         .spi_sclk      (spi_sclk),
         .frame_rst_n   (spi_frame_rst_n),
         .rst_n         (rst_n),
+        .core_clk      (core_clk),
+        .core_rst_n    (core_sys_rst_n),
+        .spi_cs_n      (spi_cs_n),
         .spi_mosi      (spi_mosi),
         .spi_miso      (spi_miso),
         .wr_toggle     (spi_wr_toggle),
@@ -683,6 +706,7 @@ module das_core (
         .apply_ack_toggle  (apply_ack_toggle),
         .apply_pending     (apply_pending),
         .shadow_chan_en    (shadow_chan_en),
+        .adc_chan_en       (adc_chan_en),
         .shadow_period     (shadow_period),
         .shadow_bin_offset (shadow_bin_offset),
         .shadow_bin_count  (shadow_bin_count),
