@@ -183,6 +183,7 @@ $(REPORT_DIR)/3_place_check_floorplan.rpt: $(BUILD_DIR)/3_place.odb scripts/chec
 # 'make place'.
 flow-ci:
 	$(MAKE) check-floorplan check-floorplan-selftest CHECK_STAGE=3_1_place_gp
+	$(MAKE) check-shift-heads check-shift-heads-selftest SHIFT_STAGE=3_1_place_gp
 
 # ------------------------------------------------------------------
 # Model, bench and sign-off
@@ -233,6 +234,7 @@ power-split-selftest:
 
 OWN_CHECKS       := scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
                     check-clock-insertion check-clock-insertion-selftest \
+                    check-shift-heads check-shift-heads-selftest \
                     check-floorplan-routed route-layers route-layers-selftest \
                     supply-em supply-em-selftest rail-em rail-em-selftest ir-report ir-report-selftest \
                     layer-digest-selftest power-split power-split-selftest

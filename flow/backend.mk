@@ -131,3 +131,44 @@ check-clock-insertion-selftest: $(BUILD_DIR)/3_place.odb
 		echo "check-clock-insertion-selftest: FAIL, the check failed for another reason"; \
 		tail -n 20 $(BUILD_DIR)/selftest/clock_insertion.log; exit 1; \
 	fi
+
+# ------------------------------------------------------------------
+# Shift-mode chain heads
+# ------------------------------------------------------------------
+
+.PHONY: check-shift-heads check-shift-heads-selftest
+
+# The routed design by default, each corner in a session of its own
+SHIFT_STAGE      ?= 6_final
+SHIFT_HEADS      := CHECK_DB=$(BUILD_DIR)/$(SHIFT_STAGE).odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt
+
+check-shift-heads: $(BUILD_DIR)/$(SHIFT_STAGE).odb
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+		$(SHIFT_HEADS) CHECK_CORNER=$$corner $(OPENROAD) -no_init -exit scripts/shift_heads.tcl \
+			> $(REPORT_DIR)/$(SHIFT_STAGE)_shift_heads_$$corner.log 2>&1 || status=1; \
+		grep -v "^\[INFO" $(REPORT_DIR)/$(SHIFT_STAGE)_shift_heads_$$corner.log | grep -A40 "^shift heads: corner" \
+			| tee $(REPORT_DIR)/$(SHIFT_STAGE)_shift_heads_$$corner.rpt; \
+		grep -q "^shift heads: PASS" $(REPORT_DIR)/$(SHIFT_STAGE)_shift_heads_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# Without the clk_core reference on the scan-in pins, the heads on
+# clk_core lose their hold check, and the check must say so
+check-shift-heads-selftest: $(BUILD_DIR)/$(SHIFT_STAGE).odb
+	@mkdir -p $(BUILD_DIR)/selftest
+	@grep -v "set_input_delay  *-clock clk_core .*-add_delay" constraints/das_chip_shift.sdc \
+		> $(BUILD_DIR)/selftest/shift_no_core_reference.sdc
+	@if cmp -s constraints/das_chip_shift.sdc $(BUILD_DIR)/selftest/shift_no_core_reference.sdc; then \
+		echo "check-shift-heads-selftest: FAIL, no clk_core reference found to remove"; exit 1; \
+	fi
+	@if $(SHIFT_HEADS) CHECK_CORNER=fast SHIFT_SDC=$(BUILD_DIR)/selftest/shift_no_core_reference.sdc \
+		$(OPENROAD) -no_init -exit scripts/shift_heads.tcl > $(BUILD_DIR)/selftest/shift_heads.log 2>&1; then \
+		echo "check-shift-heads-selftest: FAIL, the heads passed without their hold check"; exit 1; \
+	elif grep -q "not timed for hold" $(BUILD_DIR)/selftest/shift_heads.log; then \
+		echo "check-shift-heads-selftest: PASS, $$(grep -c 'not timed for hold' $(BUILD_DIR)/selftest/shift_heads.log) unchecked heads were caught"; \
+	else \
+		echo "check-shift-heads-selftest: FAIL, the check failed for another reason"; \
+		tail -n 20 $(BUILD_DIR)/selftest/shift_heads.log; exit 1; \
+	fi

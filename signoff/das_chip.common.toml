@@ -98,15 +98,39 @@ modes  = ["capture"]
 reason = "in capture the reset synchronisers are bypassed and rst_n is held static by the tester between capture pulses"
 
 # SCLK runs only inside frames, so the SPI logic has no clock to
-# synchronise a release with. Its clears (rst_n, and cs_n high for the
-# frame logic) release while SCLK is idle low, at least 22 ns before the
-# first rising edge of a frame.
+# synchronise a release with. rst_n may rise at any time, also inside a
+# frame. The slave serves a frame only if the core saw spi_cs_n high
+# when rst_n rose or since, and its registers load only in a served
+# frame, so a release inside a frame, even close to an SCLK edge,
+# changes no register that the core reads.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core.u_spi.*"]
 modes  = ["func"]
-reason = "the SPI clears release while spi_sclk is idle, before the first rising edge of a frame, as the interface specification requires of the host"
+reason = "a frame in progress when rst_n rises is ignored whole (interface specification, sections 2.3 and 8), so the release of the SPI clears can only disturb the counters of a frame that loads nothing; between frames spi_sclk is idle"
+
+# spi_cs_n is asynchronous to clk_core. It reaches the core through one
+# das_sync only; in the SPI logic it clears the frame logic between
+# frames, where it falls at least 22 ns before the first rising edge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_spi.u_sync_cs_n.*"]
+reason = "chip select into a two-flop das_sync on core_clk that runs through the reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_spi.*"]
+modes  = ["func"]
+reason = "spi_cs_n clears the frame logic while spi_sclk is idle, at least 22 ns before the first rising edge of a frame and after its last one (interface specification, section 2.2)"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_core.u_spi.cs_seen"]
+gated_by = ["spi_cs_n"]
+reason   = "level set once after rst_n, into a two-flop das_sync on spi_sclk that the frame clear resets between frames"
 
 [[crossing]]
 scheme = "reset"
