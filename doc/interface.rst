@@ -506,6 +506,15 @@ from ``rst_n`` until the first word. Core and ADC resets do not change it. At
 16 bins and the shortest period (320 ns), the 18 words of a pulse take 306 ns
 of the bus.
 
+A bin word is driven on ``outX_d`` at most 60 core cycles after the rising
+``adc_clk`` edge that captures the last sample of the bin (sample
+2(O + b) + 7, section 4.3). This holds with both channels streaming at one bin
+per pair and no reset, padding or overflow. The down-converter and the FIFO
+write take 9 ``adc_clk`` cycles (10.6 core cycles), the FIFO synchroniser and
+the wait for a slot of the channel up to 5 core cycles, the issue and the
+31-cycle engine 34 from that slot to the output FIFO of the bus, and the output
+FIFO up to 6 behind the two header words, 55.6 core cycles in all.
+
 5.3 Truncation and padding
 --------------------------
 
@@ -554,13 +563,19 @@ registers in the core. They reach the ADC domain by this protocol:
 3. At its next pulse start the ADC domain copies the shadow into its own
    configuration, and that pulse is the first to use the new settings
    (section 4.6 gives the edges).
-4. APPLY_PENDING returns to 0 a few core cycles later. The host polls it before
-   the next APPLY.
+4. The ADC domain returns an acknowledge, which clears APPLY_PENDING. The host
+   polls it before the next APPLY.
 
-A pending apply is taken within one pulse period (Pe pairs of the old
-configuration) plus a few cycles. After any reset of the ADC domain, the ADC
-domain loads the shadow in the first cycle after release, without an apply.
-Section 10 covers writes and commands that meet a pending apply.
+APPLY_PENDING is cleared at most Pe pairs of the old configuration plus 8
+core cycles after the core executes the COMMAND write (section 2.3). The
+request takes up to 3 ``adc_clk`` cycles through its synchroniser, the ADC
+domain then waits up to Pe pairs for the middle of the last pair, and the
+acknowledge takes up to 3 core cycles back, Pe pairs plus 6.5 core cycles in
+all.
+
+After any reset of the ADC domain, the ADC domain loads the shadow in the first
+cycle after release, without an apply. Section 10 covers writes and commands
+that meet a pending apply.
 
 ==============
 7 Accumulation
@@ -574,7 +589,7 @@ count:
 
 * While fewer than ACC_PULSES pulses have been taken, the pulse is summed. The
   first summed pulse replaces the old sums.
-* When ACC_PULSES pulses have been taken, the next pulse start clears
+* When at least ACC_PULSES pulses have been taken, the next pulse start clears
   ACC_ARMEDc and sets ACC_DONEc, and the sums are held.
 
 ACC_PULSES = 0 sets ACC_DONEc at the first pulse start after the arm, with
@@ -611,9 +626,9 @@ The behaviour at the ports is listed below.
      - SPI frames are discarded, and a memory-window access in progress ends
        refused. Samples in flight are lost. Each bus pads a pulse in progress
        and ``outX_clk`` keeps running. The gates keep running.
-     - The FIFOs take samples again from the next pulse start, and every bin of
-       that pulse starts from zero state. Accumulation is disarmed and not
-       done. APPLY_PENDING is 0.
+     - The FIFOs take samples again from the first bin 0 captured after the
+       release, and that pulse is sent whole, every bin from zero state.
+       Accumulation is disarmed and not done. APPLY_PENDING is 0.
    * - ADC_RESET
      - The gates and ``pulse_clk`` are low and samples are dropped. Each bus
        pads a pulse in progress. SPI frames and memory-window accesses are
@@ -674,6 +689,15 @@ unchanged. The engine takes the loop state as zero on the first pulse of a
 channel after it is enabled again, so a state word written by the host is seen
 by memory-window reads only.
 
+MEM_BUSY returns to 0 at most 40 core cycles after the core executes the
+COMMAND write (section 2.3), on an idle channel and on a streaming one. The
+access is issued in the first slot of its channel with an empty FIFO, at most 3
+cycles after the write on an idle channel and at most 21 on a streaming one,
+where at one bin per pair no more than nine slots in a row find the FIFO
+occupied. It then ends 5 cycles after its issue for a state read, 18 for an
+accumulator read, 21 for an accumulator write and 34 for a state write. A write
+to a streaming channel is refused 2 cycles after the COMMAND write.
+
 A MEM_READ or MEM_WRITE written while the core is in reset is discarded with
 its frame (section 8). It starts no access and does not set MEM_REFUSED.
 
@@ -697,8 +721,8 @@ testbench must accept both.
    * - Host write to a channel that is not idle
      - Refused, MEM_REFUSED set, memory unchanged (section 9).
    * - Host read of a channel that streams
-     - Served in the first slot of the channel with an empty FIFO, which comes
-       within a few cycles at the rates of this document.
+     - Served in the first slot of the channel with an empty FIFO, within the
+       time given in section 9.
    * - Host access to one channel while the other streams
      - Served as usual. Each channel has its own slots.
    * - MEM_READ or MEM_WRITE while MEM_BUSY is 1

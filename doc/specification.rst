@@ -227,12 +227,13 @@ frequency integrator and lock count) waits from t+3 to t+29 in the loop-state
 buffer (section 2.5). The loop settings, pulse number and bin count are held
 per channel from the issue of bin 0 of each pulse.
 
-The formatter of the channel receives ``fmt_valid``, ``fmt_word[15:0]``
-(P'[31:16]), ``fmt_first`` (bin 0), ``fmt_pulse_num[15:0]`` and
-``fmt_bin_count[10:0]`` in the cycle after t+29. It frames the words as the
-interface specification, section 5, describes. Its ``ovf`` output is a
-one-cycle pulse for every word that it drops for want of room, and
-``das_regs`` holds the sticky OVFc bit of STATUS.
+The engine drives ``fmt_valid``, ``fmt_word[15:0]`` (P'[31:16]),
+``fmt_first`` (bin 0), ``fmt_pulse_num[15:0]`` and ``fmt_bin_count[10:0]`` to
+the formatter of the channel from edge t+30, and the formatter takes them at
+t+31. ``fmt_pulse_num`` and ``fmt_bin_count`` are valid with ``fmt_first``.
+The formatter frames the words as the interface specification, section 5,
+describes. Its ``ovf`` output is a one-cycle pulse for every word that it drops
+for want of room, and ``das_regs`` holds the sticky OVFc bit of STATUS.
 
 2.3 Memories
 ------------
@@ -268,14 +269,20 @@ channel is empty. The token then uses each macro at the edge at which a sample
 issued in slot t would use it, so it can never meet the engine on a macro. The
 edges are listed below.
 
-=================  =============================  ==================
-Access             Macro edge                     Response
-=================  =============================  ==================
-State read         read t, data from t+1          mem_done near t+3
-Accumulator read   read t+13, data from t+14      mem_done near t+16
-Accumulator write  write t+18                     mem_done after t+18
-State write        write t+31                     mem_done after t+31
-=================  =============================  ==================
+=================  ================================  ==================
+Access             Macro edge                        Response
+=================  ================================  ==================
+State read         read t, data from t+1             mem_done near t+3
+Accumulator read   read t+13, data from t+14         mem_done near t+16
+Accumulator write  write t+18                        mem_done after t+18
+State write        read t (data unused), write t+31  mem_done after t+31
+=================  ================================  ==================
+
+``das_engine`` samples the ``issue_*`` inputs at edge t-1, indexes the 12
+entries of each SRAM bus as channel x 6 + kind x 3 + bank (S0 to S2, then A0
+to A2), and takes a write token's ``mem_wdata`` into its write register at
+t+17 or t+30, so ``das_regs`` holds MEM_DATA0 to MEM_DATA3 until
+``mem_done``.
 
 Reads never write. A write is accepted only while its channel is idle: the
 channel enable in the shadow is 0, no apply is pending, the FIFO of the channel
@@ -507,7 +514,7 @@ pulse count ``ACC_PULSES``::
 
    armed and count < ACC_PULSES:    acc_on = 1, acc_first = (count == 0),
                                     count = count + 1
-   armed and count == ACC_PULSES:   acc_on = 0, armed = 0, done = 1
+   armed and count >= ACC_PULSES:   acc_on = 0, armed = 0, done = 1
    otherwise:                       acc_on = 0
 
 ``ACC_ARM`` sets armed to 1, count to 0 and done to 0. The control is reset by
@@ -636,13 +643,14 @@ requirement and has its own test.
 
 Core soft reset
    The scheduler and engine are flushed and every sample in flight is lost.
-   Both halves of each FIFO restart, and the FIFOs drop samples until the next
-   pulse start. The fresh flag of both channels is set, so every bin starts
-   from zero state on its next pulse. Accumulation control returns to not
-   armed, not done and count 0. The register file and the formatters are not
-   reset. A formatter inside a pulse pads it (interface specification, section
-   5.3). A pending apply is cleared with its toggles, and the ADC domain keeps
-   the configuration it holds, which may or may not include that apply.
+   Both halves of each FIFO restart. The FIFOs take samples again from the
+   first bin 0 captured after the release, and that pulse is sent whole. The
+   fresh flag of both channels is set, so every bin starts from zero state on
+   its next pulse. Accumulation control returns to not armed, not done and
+   count 0. The register file and the formatters are not reset. A formatter
+   inside a pulse pads it (interface specification, section 5.3). A pending
+   apply is cleared with its toggles, and the ADC domain keeps the
+   configuration it holds, which may or may not include that apply.
 
 ADC soft reset
    Capture and both down-converters restart. The pulse counter and pulse
@@ -668,7 +676,7 @@ No port accepts a transfer while the logic behind it is in reset:
   Writes do nothing and reads return 0x0000.
 * A memory-window access in progress when ``core_dp_rst_n`` is asserted ends
   refused (section 2.4).
-* ADC samples are dropped until the first pulse start after the ADC-side
+* ADC samples are dropped until the first bin 0 captured after the ADC-side
   resets release.
 * The output buses send no word while ``core_sys_rst_n`` is asserted, and the
   pulse gates stay low while ``adc_rst_n`` is asserted.
