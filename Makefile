@@ -255,7 +255,8 @@ signoff: gds layer-digest
 	exit $$status
 
 # Everything that runs without a layout
-test: check-model signoff-function reset-sim reset-sim-selftest layer-digest-selftest power-split-selftest \
+test: check-model signoff-function reset-sim reset-sim-selftest defect-bench defect-bench-selftest \
+      layer-digest-selftest power-split-selftest \
       formal-pair-last formal-pair-last-selftest
 
 # The test command that CI runs

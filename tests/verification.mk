@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# verification.mk : reset and scan shift simulations
+# verification.mk : reset, scan shift and defect simulations
 # ------------------------------------------------------------------
 
 BUILD_DIR        ?= build/das_chip
@@ -10,7 +10,7 @@ SCAN_SIM_JOBS    ?= 3
 
 export SCAN_SIM_JOBS
 
-.PHONY: reset-sim reset-sim-selftest scan-sim scan-sim-selftest
+.PHONY: reset-sim reset-sim-selftest scan-sim scan-sim-selftest defect-bench defect-bench-selftest
 
 # ------------------------------------------------------------------
 # Reset
@@ -34,3 +34,14 @@ scan-sim:
 # Must fail on the netlist copy with one chain cut
 scan-sim-selftest:
 	scripts/scan_sim/selftest_scan_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(VERIF_DIR)/scan_sim_selftest
+
+# ------------------------------------------------------------------
+# Revision C defects
+# ------------------------------------------------------------------
+
+defect-bench:
+	scripts/defect_bench/run_defect_bench.sh . $(VERIF_DIR)/defect_bench
+
+# Each test must fail on the RTL copy with its fault restored
+defect-bench-selftest:
+	scripts/defect_bench/selftest_defect_bench.sh $(VERIF_DIR)/defect_bench_selftest
