@@ -127,6 +127,15 @@ have no side effects.
 Frames that complete while the core is in reset (section 8) are discarded.
 Writes then do nothing and reads return 0x0000.
 
+A frame is served only if ``spi_cs_n`` was high when ``rst_n`` rose or has been
+high since. A frame in progress when ``rst_n`` rises is therefore ignored whole.
+It changes no register, ``spi_miso`` stays 0 and a read returns 0x0000. A frame
+whose ``spi_cs_n`` falls at or after the rise of ``rst_n`` is served.
+``spi_cs_n`` is sampled on ``core_clk`` through a synchroniser that runs
+through the reset, so a frame whose ``spi_cs_n`` fell less than two core cycles
+before ``rst_n`` rose may be served or ignored. All edges of such a frame come
+after the rise (section 2.2), and it is either served intact or ignored whole.
+
 ===========
 3 Registers
 ===========
@@ -530,10 +539,11 @@ The bus then keeps every word already queued, sends one 0x0000 pad word per
 ``outX_clk`` period until N words of the pulse have been sent, and sets
 trunc_prev in the next header. Words of the cut pulse that reach the formatter
 later are dropped, so no data word follows a pad word. A pulse whose bin 0
-arrives while the bus is padding or while the core or ADC reset is asserted is
-discarded whole, without header or words, and so is the new pulse of the third
-case. The bus takes the next pulse whose bin 0 arrives after the padding has
-ended.
+arrives while the bus is padding is discarded whole, without header or words,
+and so is the new pulse of the third case. The same holds for a bin 0 that
+arrives while the core or ADC reset is asserted, or in the 40 core cycles after
+the 16 of an ADC reset (section 8). The bus takes the next pulse whose bin 0
+arrives after the padding has ended.
 
 ``rst_n`` resets the formatters, so a pulse cut by ``rst_n`` is not padded and
 the next header has trunc_prev 0.
@@ -620,7 +630,8 @@ The behaviour at the ports is listed below.
    * - ``rst_n``
      - All outputs are 0, ``outX_clk`` and ``pulse_clk`` included. SPI frames
        are ignored.
-     - Registers hold their reset values. The first frame is served. The first
+     - Registers hold their reset values. A frame in progress at the rise is
+       ignored whole and the next frame is served (section 2.3). The first
        pulse starts Pe pairs after the ADC domain is released.
    * - CORE_RESET
      - SPI frames are discarded, and a memory-window access in progress ends
@@ -631,11 +642,12 @@ The behaviour at the ports is listed below.
        Accumulation is disarmed and not done. APPLY_PENDING is 0.
    * - ADC_RESET
      - The gates and ``pulse_clk`` are low and samples are dropped. Each bus
-       pads a pulse in progress. SPI frames and memory-window accesses are
+       pads a pulse in progress, and a pulse whose bin 0 has not reached the
+       formatter is not sent. SPI frames and memory-window accesses are
        served.
      - The ADC domain loads the shadow. The first pulse starts Pe pairs later
-       with pulse number 0 and zero state for both channels. APPLY_PENDING
-       is 0.
+       with pulse number 0 and zero state for both channels, and is sent
+       whole. APPLY_PENDING is 0.
 
 The register file is reset only by ``rst_n``. CORE_RESET changes no register
 and no STATUS bit except those named in section 3.3.
@@ -673,7 +685,9 @@ or refused, leaves MEM_DATA0 to MEM_DATA3 unchanged, and MEM_BUSY is 0
 afterwards in both cases.
 
 A write needs its channel idle: channel enable 0 in the applied
-configuration, no apply pending, and no sample of the channel in flight. A
+configuration, no apply pending, and no sample of the channel in flight. After
+a CORE_RESET that cleared a pending apply, a channel counts as enabled if either
+configuration enabled it, until the next APPLY is taken or an ADC_RESET. A
 channel disabled by an apply is idle at the latest 1 us after APPLY_PENDING
 reads 0. A write is made in these steps:
 

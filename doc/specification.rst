@@ -285,11 +285,17 @@ t+17 or t+30, so ``das_regs`` holds MEM_DATA0 to MEM_DATA3 until
 ``mem_done``.
 
 Reads never write. A write is accepted only while its channel is idle: the
-channel enable in the shadow is 0, no apply is pending, the FIFO of the channel
-is empty and no sample of the channel is in the pipeline. The token check
-alone does not protect a host write from being overwritten by the engine
-update of the same bin, so a write that does not find the channel idle is
-refused at once with ``mem_refused``.
+channel enable that the ADC domain holds (``adc_chan_en``) is 0, no apply is
+pending, the FIFO of the channel is empty and no sample of the channel is in
+the pipeline. ``das_regs`` takes that enable from the shadow when an apply is
+acknowledged, and follows the shadow during an ADC reset request and for 8
+core cycles after it ends, which covers the reload of the ADC domain. After a
+CORE_RESET that cleared a pending apply it is unknown whether the apply was
+taken, so the old and the new enables are both counted (their union) until the
+next acknowledged apply or ADC reset. The token check alone does not protect a
+host write from being overwritten by the engine update of the same bin, so a
+write that does not find the channel idle is refused at once with
+``mem_refused``.
 
 Writes to bins 1536 and above (bank 3) are refused, while reads of those
 bins complete with zero data. No request is made while ``core_dp_rst_n`` is
@@ -562,7 +568,8 @@ on an inverted clock.
 -------------
 
 Every signal that crosses between clocks is listed below with its scheme. All
-synchronisers are ``das_sync`` (two flops, reset to 0) or ``das_reset_sync``.
+synchronisers are ``das_sync`` (two flops, reset to 0 unless the table says
+otherwise) or ``das_reset_sync``.
 
 ==================  ===========  ====================================================
 Signal              From, to     Scheme
@@ -581,6 +588,11 @@ SPI read request    clk_spi,     Toggle through das_sync with an edge detect, ad
 SPI read data       clk_core,    Data register held by the core, acknowledge toggle
                     clk_spi      through das_sync on SCLK, data loaded at edge 16
                                  only if the acknowledge matches
+SPI chip select     spi_cs_n,    Sampled on clk_core by das_sync with its reset tied
+                    clk_core,    off and one more flop, both running through rst_n.
+                    clk_spi      A flag on core_sys_rst_n is set once the sample is
+                                 high. Each frame takes the flag through das_sync
+                                 at SCLK edges 6 and 7 and is judged at edge 8
 ADC settings        clk_core,    Qualified shadow. The shadow is held while an apply
                     clk_adc      is pending, the request toggle goes through
                                  das_sync, and the ADC domain copies the shadow at a
@@ -611,10 +623,11 @@ Reset             Clock      Asserted by          Resets
 core_sys_rst_n    clk_core   rst_n                das_regs (every register, soft-reset
                                                   generator, SPI toggle receivers), both
                                                   formatters (frame count, padding, forwarded
-                                                  clock)
+                                                  clock), SPI chip-select flag
 core_dp_rst_n     clk_core   rst_n, core soft     Scheduler, engine (valid bits, pipeline
                              reset                control, loop-state counter,
-                                                  accumulation control)
+                                                  accumulation control), formatter
+                                                  truncation hold after an ADC reset
 adc_rst_n         clk_adc    rst_n, ADC soft      Capture (ADC copy of the configuration,
                              reset                pulse counter, gates, pulse_clk divider),
                                                   both down-converters
@@ -623,8 +636,8 @@ xing_core_rst_n   clk_core   rst_n, core or ADC   Core halves of every crossing:
                                                   receiver
 xing_adc_rst_n    clk_adc    rst_n, core or ADC   ADC halves: FIFO write sides, apply request
                              soft reset           receiver, acknowledge toggle
-SPI frame logic   clk_spi    rst_n low or         Bit counter, shift registers
-                             spi_cs_n high
+SPI frame logic   clk_spi    rst_n low or         Bit counter, shift registers, frame
+                             spi_cs_n high        qualifier and its synchroniser
                              outside test_mode,
                              asynchronous
 SPI holding       clk_spi    rst_n,               Write holding register, write toggle, read
@@ -660,7 +673,13 @@ ADC soft reset
    release. Both halves of each FIFO restart, a pending apply is cleared, and
    the first pulse after the reset carries zero for both channels. The core
    engine is not reset, but ``xing_core_rst_n`` also sets its fresh flags.
-   Formatters inside a pulse pad it.
+   Formatters inside a pulse pad it. The scheduler and engine keep running and
+   finish the samples issued before the reset, so the truncation of the
+   formatters covers the reset and holds for 40 core cycles after the request
+   ends, and a core reset clears it. Words of those samples are dropped instead
+   of opening a pulse after the reset, so a pulse whose bin 0 had not reached
+   the formatter before the reset is not sent. The first pulse after the
+   release (pulse number 0) is sent whole from zero state.
 
 SPI chip select
    ``spi_cs_n`` high resets the frame logic, so a frame in progress is
@@ -668,7 +687,12 @@ SPI chip select
 
 Pin reset
    ``rst_n`` resets every domain together. No frame, sample or memory access
-   survives it.
+   survives it. A frame in progress when ``rst_n`` rises is ignored whole
+   (interface specification, section 2.3). The chip-select flag of section 4.2
+   starts from the ``spi_cs_n`` sample taken one core cycle before the
+   synchroniser of ``core_sys_rst_n`` sees ``rst_n`` high. A frame without the
+   flag at edge 8 requests no read, leaves the holding register alone and sends
+   only 0 on ``spi_miso``, because edge 8 comes before its first action.
 
 No port accepts a transfer while the logic behind it is in reset:
 
