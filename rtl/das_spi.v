@@ -154,7 +154,7 @@ module das_spi (
 
     // These registers see rst_n only, so a cs_n rising right after the
     // last edge cannot clear a frame the core has not yet taken. They
-    // load only in a served frame, and rst_n never rises inside one.
+    // load only in a served frame, whose edges all come after rst_n rose.
 
     // Write holding register
     always @(posedge spi_sclk or negedge rst_n) begin
