@@ -59,4 +59,5 @@ R41    folded design, first build         power         0.06      0         0.01
 R42    C1 to C3 with FIFO gates           global route  -         -         -          2,443     -      -           575012d
 R43    C1 to C3, buf_4 leaf, scan order   ECO stage     0.06      0         0.120      0         -      1,090,866   49e27db
 R44    revision C candidate, two builds   ECO stage     0.00      0         -          0         -      1,084,218   d02d0fd
+R45    three faults mended, sign-off      sign-off      0.02      0         0.059      0         0      1,081,206   386aad1
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========

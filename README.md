@@ -11,7 +11,7 @@ PLL in one shared engine, and streams the 16-bit phase of each bin on two source
 [doc/interface.rst](doc/interface.rst), and its board and chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-Revision C (release 2.0) is in progress. It is a full-mask revision that carries revision B's
+Revision C (release 2.0) is in progress, and its latest layout is run R45 (commit `386aad1`). It is a full-mask revision that carries revision B's
 function in the RTL, so gate 0 is held low in the last pair of every period and ID reads
 0xDA53. Its power goal is a core share of the workload power at least 10% below the folded
 baseline, the first routed build of the folded design (Revision C Power Change Plan,
@@ -21,55 +21,53 @@ is the last release. It and every earlier release are described in the release n
 
 ![Routed das_chip](runs/das_chip_route.png)
 
-The picture is release 1.4's routed layout of revision B, drawn from run R38 (commit `3cb271f`),
-which R39 built again with the same geometry on every layer. Filler cells and signal wires are
-left out. It shows the 16 um TopMetal2 supply straps (red) across the core, the SRAM columns
-(state banks left, accumulator banks right) with the gap between them, the engine band between
-the two channels' macro rows, the capture registers beside their macros, the ADC domain on the
-west, formatter 0 in the east strip and formatter 1's output registers in the south strip.
-Revision B's cells stand where the base placed them, so the base looks the same at this scale.
-Revision C's picture will replace it once revision C is built.
+The picture is revision C's routed layout from run R45 (commit `386aad1`), whose two builds
+were identical on every layer. Filler cells and signal wires are left out. It shows the 16 um
+TopMetal2 supply straps (red) across the core, the SRAM columns (state banks left, accumulator
+banks right) with the gap between them, the engine band between the two channels' macro rows,
+the capture registers beside their macros, the ADC domain on the west, formatter 0 in the
+south-east corner and formatter 1's output registers along the south macro row.
 
 ## 1 Targets and results
 
 The targets are listed below with release 1.4's figures from run R39, which built the base
-layout and revision B on it, and revision C's figures so far. Release 2.0 has not been built
-or signed off. Revision C's figures come from the function run of its RTL and from R44, two
-identical builds of the candidate, on whose final database sign-off's power and goals items
-ran alone. The records of every run are in [runs/](runs/README.rst).
+layout and revision B on it, and revision C's figures from R45, two identical builds of commit
+`b86e650` and a whole `make signoff` on the first (commit `386aad1`). Release 2.0 has not been
+declared. The records of every run are in [runs/](runs/README.rst).
 
-| Target | Limit | Revision C so far (R44) | Release 1.4 (R39) |
+| Target | Limit | Revision C (R45) | Release 1.4 (R39) |
 |---|---|---|---|
-| Bench (RTL) | pass | 17 of 17 (function run of commit d02d0fd's RTL) | 16 of 16; 17 of 17 on revision B |
+| Bench (RTL) | pass | 17 of 17 | 16 of 16; 17 of 17 on revision B |
 | bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | 100.0 |
 | Mutants, all / control | 85% / 70% | 90% / 85% | 86.7% / 85% |
-| Line / branch coverage | 90% / 90% | 98.7% / 98.1% | 98.7% / 98.0% |
-| Gate-level bench | pass | 24 of 24 (R44) | 22 of 22; 24 of 24 on revision B |
-| Equivalence, final netlist to synthesis and RTL | pass | 6 of 6 (R44) | 6 of 6 |
-| Clock-domain crossings | listed and structured | 12 of 12 (R44) | 12 of 12 |
+| Line / branch coverage | 90% / 90% | 98.6% / 98.0% | 98.7% / 98.0% |
+| Gate-level bench | pass | 24 of 24 | 22 of 22; 24 of 24 on revision B |
+| Equivalence, final netlist to synthesis and RTL | pass | 6 of 6, 7 of 7 | 6 of 6 |
+| Clock-domain crossings | listed and structured | 15 of 15 | 12 of 12 |
 | Guard mutant of the capture unit (formal proof) | equivalent or a bench case | not yet measured | equivalent in function mode, k-induction, k = 3 |
-| Die area, square at 53% | 8,996,000 to 9,261,000 um2 | not yet measured | 9,127,166 um2 (3,021.12 um) |
-| Core utilization, routed | 53% +- 1 | fail, 54.1% (placed 52.2%) after the ECO stage (R44) | 53.8% (placed 51.8%), spares counted |
-| Setup, all modes and corners | >= 0 | 0.105 ns (registers, ECO stage at slow); sign-off slack 57 of 57 (R44) | 0.205 ns (registers, ECO stage at slow); sign-off 57 of 57 |
-| Hold, all modes and corners | >= 0 | 0.180 ns at slow, 0.103 ns at fast (ECO stage, R44) | 0.086 ns |
-| Clocks: port skew, clock-pin slew | pass | 33 of 33 (R44) | 33 of 33 |
-| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | fail, 3.778 ns / 0.973 ns (R44) | 2.486 ns / 0.493 ns |
-| Slew, capacitance, fanout | pass | 28 of 28 (R44) | 28 of 28 |
-| Opens (routing, parasitics, LVS) | none | not yet measured | none |
-| Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass (R44); sign-off not ended | own check pass; sign-off's top-layer item open (tool) |
-| Core power, workload less pads, sustained run at slow | at least 10% below the folded baseline | 68.464 mW on the final database (R44), goal item passed; R41 81.711 mW | 118.88 mW in all, 81.56 mW in the core (Revision C Power Change Plan, section 1) |
-| Static IR drop at workload power | 1.6% | IR item 2 of 2 (R44); report not written | 0.616% (VDD, 6.66 mV) |
-| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | not yet measured | pass, VDD margin 10.2%, VSS 19.8% |
-| Metal1 rails on their own metal at 1.25x (own check) | 0.42 mA/um | not yet measured | pass, VDD margin 51.6%, VSS 45.3% |
-| DRC with density | pass | not yet measured | pass, 3 of 3 in both layouts (full deck; release mode 3 of 3) |
-| LVS | pass | not yet measured | 24 of 24 |
-| Scan shift, every chain (own check) | shift | pass, 16 chains of 592 or 593, 721 shift cycles (R44) | pass, 16 chains, 718 shift cycles |
-| Four-state reset simulation (own check) | no unknown output | pass, ID 0xDA53 (R44) | pass; ID 0xDA53 on revision B |
-| SRAM read capture register to its macro pins | 50 um (specification, section 10.2) | all 512 within 45.8 um (R44) | all 512 within 47.6 um |
+| Die area, square at 53% | 8,996,000 to 9,261,000 um2 | 9,127,166 um2 (3,021.12 um) | 9,127,166 um2 (3,021.12 um) |
+| Core utilization, routed | 53% +- 1 | fail, 54.01% (placed 52.2%) | 53.8% (placed 51.8%), spares counted |
+| Setup, all modes and corners | >= 0 | 0.021 ns (registers, ECO stage at slow); sign-off slack 57 of 57 | 0.205 ns (registers, ECO stage at slow); sign-off 57 of 57 |
+| Hold, all modes and corners | >= 0 | 0.028 ns at slow, 0.059 ns at fast | 0.086 ns |
+| Clocks: port skew, clock-pin slew | pass | 33 of 33 | 33 of 33 |
+| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | fail, 3.761 ns / 1.026 ns | 2.486 ns / 0.493 ns |
+| Slew, capacitance, fanout | pass | 28 of 28 | 28 of 28 |
+| Opens (routing, parasitics, LVS) | none | none | none |
+| Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off's top-layer item open (tool) | own check pass; sign-off's top-layer item open (tool) |
+| Core power, workload less pads, sustained run at slow | at least 10% below the folded baseline | 68.588 mW (105.909 mW in all), goal item passed; R41 81.711 mW | 118.88 mW in all, 81.56 mW in the core (Revision C Power Change Plan, section 1) |
+| Static IR drop at workload power | 1.6% | 0.504% (VDD, 5.44 mV) | 0.616% (VDD, 6.66 mV) |
+| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 20.2%, VSS 42.5% | pass, VDD margin 10.2%, VSS 19.8% |
+| Metal1 rails on their own metal at 1.25x (own check) | 0.42 mA/um | pass, VDD margin 47.3%, VSS 44.5% | pass, VDD margin 51.6%, VSS 45.3% |
+| DRC with density | pass | pass, 3 of 3 (full deck) | pass, 3 of 3 in both layouts (full deck; release mode 3 of 3) |
+| LVS | pass | 24 of 24 | 24 of 24 |
+| Scan shift, every chain (own check) | shift | pass, 16 chains of 593 or 594, 722 shift cycles | pass, 16 chains, 718 shift cycles |
+| Shift hold from scan-in pin to chain head (own check) | >= 0 at both corners | 2.521 ns at slow, 3.894 ns at fast, 16 of 16 heads timed | not checked (hold removed at the 10 heads on clk_core) |
+| Four-state reset simulation (own check) | no unknown output | pass, ID 0xDA53 | pass; ID 0xDA53 on revision B |
+| SRAM read capture register to its macro pins | 50 um (specification, section 10.2) | all 512 within 47.6 um | all 512 within 47.6 um |
 | Worst SRAM read slack at slow | >= 0 | not yet measured | 0.597 ns at global route; the flow reports it after detailed route and the ECO stage no more |
-| Spare cells for metal-only changes | in every band with logic | 1,218 in all 7 bands with logic (R44) | 1,126 in 87 groups, all 7 bands with logic; farthest register 142.4 um |
-| Layout repeats: two builds of one commit | same checkpoints and layer digests | pass, R44's two builds equal at every checkpoint and on all 57 layers | pass, both levels, all 57 layers (R38's two builds and R39) |
-| Rebuilt masks against the committed layer digests | equal | not yet measured | 1 of 1 |
+| Spare cells for metal-only changes | in every band with logic | 1,071 in all 7 bands with logic; farthest register 146.5 um | 1,126 in 87 groups, all 7 bands with logic; farthest register 142.4 um |
+| Layout repeats: two builds of one commit | same checkpoints and layer digests | pass, R45's two builds equal at every checkpoint and on all 57 layers | pass, both levels, all 57 layers (R38's two builds and R39) |
+| Rebuilt masks against the committed layer digests | equal | 1 of 1 | 1 of 1 |
 
 ## 2 Status
 
@@ -84,6 +82,14 @@ The items closed in release 1.4 are listed below.
   read -0.441 ns setup and -1.822 ns hold on their ports. Timed alone, each port passes at
   each corner with the figures of sign-off.
 
+The items closed in revision C's run R45 are listed below.
+
+* Three functional faults and the shift-mode hold check are mended (section 3). Each has a
+  directed test that fails on the RTL before the mend and passes on `rtl/`, and the chain
+  heads' hold is timed and met at both corners (2.521 ns at slow, 3.894 ns at fast).
+* R45's sign-off ends `SIGNOFF OPEN` on the routing check's top-layer item alone (30 groups
+  passed), with rebuilt, goals (power included) and faults passing.
+
 The items that stay open are listed below.
 
 * The routing check's top-layer item is a `tool:` row in `signoff/pending`. It counts the 72
@@ -94,23 +100,27 @@ The items that stay open are listed below.
 * The proof of the guard mutant holds `scan_en` low. With `scan_en` free the mutant differs at
   RTL, because scan enable opens the clock gates so that the settings reload between two pair
   edges, a mode in which the scan chains replace the function.
-* Revision C's power goal is met on R44's final database: the core draws 68.464 mW (105.788
-  mW less 37.324 mW of pads) against at most 73.54 mW, 10% below the folded design's first
+* Revision C's power goal is met in R45's sign-off run: the core draws 68.588 mW (105.909
+  mW less 37.322 mW of pads) against at most 73.54 mW, 10% below the folded design's first
   routed build, R41 (81.711 mW). The changes are the loop-state buffer (C1), the clock gates
   on load-enable registers (C2), the buf_4 leaf drivers without dummy loads (C4), the scan
   order by clock gate and the power recovery at global route. The CORDIC stage gates (C3) and
   the formatter FIFO gates were built and taken out (Revision C Power Change Plan, section 2).
   The goal is judged again in the release run.
-* Revision C's routed utilization is over the floorplan's 54.0%. It reads 54.07% after R44's
-  ECO stage (R43 54.19%), about 3,700 um2 too much cell area, mostly the loop-state buffer's 26:1 read
-  multiplexer and the balance buffers of the new gated subtrees.
-* Revision C's clock tree fails the project's insertion and skew check: 3.778 ns against
-  3.50 ns and 0.973 ns against 0.60 ns in R44, where release 1.4 read 2.486 ns and 0.493 ns.
+* Revision C's routed utilization is over the floorplan's 54.0%, so the routed floorplan
+  check fails and `make signoff` ends with status 2. It reads 54.01% in R45 (R44 54.07%),
+  about 570 um2 too much cell area, mostly the loop-state buffer's 26:1 read multiplexer and
+  the balance buffers of the new gated subtrees.
+* Revision C's clock tree fails the project's insertion and skew check: 3.761 ns against
+  3.50 ns and 1.026 ns against 0.60 ns in R45, where release 1.4 read 2.486 ns and 0.493 ns.
   The cause among the gated subtrees, their balance buffers and the buf_4 leaves is not yet
   traced.
-* Release 2.0 has not been built or signed off. R44's layer digests are committed, so the
-  rebuilt item compares the layout of this commit, and a change to reach the utilization limit
-  will need new ones.
+* Release 2.0 has not been declared, and `signoff run --release` has not been run on R45.
+  R45's layer digests are committed, so a change to reach the utilization limit or the clock
+  limits will need new ones.
+* The directed defect tests cover one setting each: one bin offset and period for the ADC
+  reset sweep (21 offsets in whole core cycles), two registers read back after the frame
+  across `rst_n`, and the state word of one bin for the refused write.
 
 ## 3 RTL freeze
 
@@ -126,7 +136,26 @@ revision B's field fix. `das_capture` holds gate 0 low whenever the next value o
 the gate monitor (`tb/das_gate_monitor.sv`) in the locked testbench, twelve bench runs with
 the cases `chip_id` and `gate_width_*`, and revision B's two fault patches in `tests/faults/`
 named by the sign-off configuration. The power changes of the Revision C Power Change Plan
-will change `rtl/` again.
+changed `rtl/` again.
+
+Three functional faults of revision C were mended in `rtl/` after R44, and the shift-mode
+constraints were corrected, before the layout of R45:
+
+* An ADC_RESET while bin 0 of a pulse was in the engine lost pulse 0 after the reset. The
+  formatters' truncation now holds for 40 core cycles after the ADC reset request ends.
+* An SPI frame in progress when `rst_n` rose was counted from a later edge and could write a
+  register that the host never addressed. A frame is now served only if `spi_cs_n` was high
+  when `rst_n` rose or since (interface specification, section 2.3).
+* A MEM_WRITE was accepted on a channel that still streamed after a CORE_RESET cleared the
+  apply that was to disable it. The idle test now reads the enables that the ADC domain holds
+  (specification, section 2.4).
+* In shift mode the hold from the scan-in pins to chain heads on `clk_core` was removed by the
+  crossing exceptions. The scan-in pins now also carry an input delay against `clk_core`.
+
+Each fault has a directed test in `tb/das_defect_tb.sv` that fails on the RTL before the mend
+(`make defect-bench-selftest` restores each fault from `tests/defects/`), and the chain heads
+have the check `make check-shift-heads`. No ECO or metal change was made for them: R45 is a
+new layout from synthesis.
 
 ## 4 Use
 
@@ -141,11 +170,11 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It checks the model and the generated cases and runs `signoff run signoff/das_chip.toml
---only lock,design,bench,coverage,mutants,faults`, the reset simulation and the proof of the
-guard mutant (`make formal-pair-last`), each with its self-test, and the layer digest's
-self-test. It then runs the flow through global placement with its constraint and supply
-checks, `signoff run --early` on the placed database, and the floorplan check with its
-self-test.
+--only lock,design,bench,coverage,mutants,faults`, the reset simulation, the directed defect
+bench (`make defect-bench`) and the proof of the guard mutant (`make formal-pair-last`), each
+with its self-test, and the layer digest's self-test. It then runs the flow through global
+placement with its constraint and supply checks, `signoff run --early` on the placed database,
+and the floorplan and shift-mode chain-head checks with their self-tests.
 
 `make signoff` rebuilds `das_chip` from committed files, from synthesis through the ECO stage
 to the filled GDS, and runs the whole sign-off on it, then the project's own checks and the
@@ -170,7 +199,9 @@ The project's own checks cover what the sign-off command does not measure, and e
 self-test that must catch a bad input. They are the scan shift simulation (`make scan-sim`),
 the four-state reset simulation (`make reset-sim`), the floorplan check on the placed and on
 the routed design (`make check-floorplan`, `make check-floorplan-routed`), the core clock
-insertion and skew (`make check-clock-insertion`), the routing layers (`make route-layers`),
+insertion and skew (`make check-clock-insertion`), the shift-mode setup and hold from each
+scan-in pin to its chain head at both corners (`make check-shift-heads`), the routing layers
+(`make route-layers`),
 supply electromigration (`make supply-em`), the Metal1 rails solved on their own metal
 (`make rail-em`) and the IR report (`make ir-report`).
 
@@ -211,14 +242,15 @@ The folders of the repository are listed below.
 | Folder | Contents |
 |---|---|
 | rtl/ | Verilog, one module per file |
-| tb/ | self-checking testbench with its bus and gate monitors |
+| tb/ | self-checking testbench with its bus and gate monitors, directed defect testbench |
 | model/ | bit-accurate Python reference model and case generator |
 | tests/cases/ | generated bench stimulus and expected words |
 | tests/faults/ | deliberate-bug patches that the checks must catch |
+| tests/defects/ | patches that restore each mended fault, for the defect bench's self-test |
 | tests/formal/ | proof of the guard mutant of the capture unit |
 | constraints/ | SDC by mode (func, capture, shift) and the flow's SDC |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the ECO stage included |
-| scripts/ | floorplan check, reset and scan simulations, IR and EM reports, layer digests, hand-off views |
+| scripts/ | floorplan check, reset, scan and defect simulations, shift-mode chain-head check, IR and EM reports, layer digests, hand-off views |
 | signoff/ | sign-off configuration of das_chip, its shared part, locked limits, layer digests, pending items |
 | doc/ | specification, interface, integration notes, design review, spare cells, revision C power plan (`revision_c_power.rst`), release notes (`release_notes.rst`) |
 | runs/ | run table, run records, recorded figures, layout pictures, IR drop map |
