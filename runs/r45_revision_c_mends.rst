@@ -160,6 +160,15 @@ failures were open before the mends and are not caused by them:
 * The clock insertion and skew check: 3.761 ns against 3.50 ns and
   1.026 ns against 0.60 ns (R44 3.778 ns and 0.973 ns).
 
+The clock check's latest sinks were traced in its own session (slow,
+extracted wires). They are channel 1's per-pulse loop settings
+(``u_core.u_engine.pulse_num1[5]`` at 3.761 ns) behind the clock gate
+``u_core.u_engine.u_cg_pulse1``. The gate is placed at (1517, 1459) um
+beside the gate taps, and its registers at x 2286 to 2525 um, y 684 to
+854 um. Its sg13g2_slgcp_1 drives 0.17 pF on its output at 1.10 ns of
+slew and 0.89 ns of delay, and the clock then crosses through a band feed
+(``clk_band_feed5622``, ``wire5626``, ``clk_band5621``, 0.67 ns together).
+
 Every other own check passed with its self-test: scan shift (16 chains of
 593 or 594 registers, 722 shift cycles), reset simulation, chain heads,
 route layers, supply EM (margin VDD 20.2%, VSS 42.5%), rail EM (VDD 47.3%,
