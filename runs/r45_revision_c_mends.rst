@@ -165,8 +165,10 @@ extracted wires). They are channel 1's per-pulse loop settings
 (``u_core.u_engine.pulse_num1[5]`` at 3.761 ns) behind the clock gate
 ``u_core.u_engine.u_cg_pulse1``. The gate is placed at (1517, 1459) um
 beside the gate taps, and its registers at x 2286 to 2525 um, y 684 to
-854 um. Its sg13g2_slgcp_1 drives 0.17 pF on its output at 1.10 ns of
-slew and 0.89 ns of delay, and the clock then crosses through a band feed
+854 um. Its output net ``u_core.u_engine.pulse_clk1`` also reaches the
+register tap buffer ``clkbuf_regs_2_`` at (2015, 1164) um, so its
+sg13g2_slgcp_1 drives 0.17 pF at 1.10 ns of slew and 0.89 ns of delay, and
+the clock to these registers then crosses through a band feed
 (``clk_band_feed5622``, ``wire5626``, ``clk_band5621``, 0.67 ns together).
 
 Every other own check passed with its self-test: scan shift (16 chains of

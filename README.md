@@ -115,9 +115,10 @@ The items that stay open are listed below.
   3.50 ns and 1.026 ns against 0.60 ns in R45, where release 1.4 read 2.486 ns and 0.493 ns.
   The latest sinks are channel 1's per-pulse loop settings (`u_engine.pulse_num1` and its
   neighbours) behind the clock gate `u_engine.u_cg_pulse1`. The gate stands at the core's
-  centre beside the gate taps, while its registers lie about 1 mm away in the south-east, so
-  its sg13g2_slgcp_1 drives 0.17 pF at 1.10 ns of slew (0.89 ns of delay at slow) before a
-  band feed carries the clock across (R45 record, section 6). No fix has been tried.
+  centre beside the gate taps, while its registers lie about 1 mm away in the south-east. Its
+  output net also runs about 0.8 mm to a register tap buffer, so its sg13g2_slgcp_1 drives
+  0.17 pF at 1.10 ns of slew (0.89 ns of delay at slow), and a band feed then carries the
+  clock across (R45 record, section 6). No fix has been tried.
 * Release 2.0 has not been declared, and `signoff run --release` has not been run on R45.
   R45's layer digests are committed, so a change to reach the utilization limit or the clock
   limits will need new ones.
