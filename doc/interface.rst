@@ -746,8 +746,8 @@ testbench must accept both.
    * - APPLY and MEM_WRITE in one COMMAND write
      - The apply is started and the write is refused (MEM_REFUSED set, memory
        unchanged). With ADC_RESET in the same write, the reset clears the
-       apply at once, and the write is judged against the settings that the
-       ADC domain loads at its release (section 9).
+       apply at once, and the write is judged against the channel enables
+       held before the reset (section 9).
    * - Memory access in progress when CORE_RESET is written
      - The access ends as refused (MEM_BUSY 0, MEM_REFUSED 1). A write may or
        may not have reached the memory.
