@@ -686,8 +686,9 @@ afterwards in both cases.
 
 A write needs its channel idle: channel enable 0 in the applied
 configuration, no apply pending, and no sample of the channel in flight. After
-a CORE_RESET that cleared a pending apply, a channel counts as enabled if either
-configuration enabled it, until the next APPLY is taken or an ADC_RESET. A
+a CORE_RESET that cleared a pending apply, a channel counts as enabled if any
+configuration since the last acknowledged apply or ADC_RESET enabled it, until
+the next APPLY is taken or an ADC_RESET. A
 channel disabled by an apply is idle at the latest 1 us after APPLY_PENDING
 reads 0. A write is made in these steps:
 

@@ -291,8 +291,9 @@ the pipeline. ``das_regs`` takes that enable from the shadow when an apply is
 acknowledged, and follows the shadow during an ADC reset request and for 8
 core cycles after it ends, which covers the reload of the ADC domain. After a
 CORE_RESET that cleared a pending apply it is unknown whether the apply was
-taken, so the old and the new enables are both counted (their union) until the
-next acknowledged apply or ADC reset. The token check alone does not protect a
+taken, so its enables are added to those already counted: a channel counts as
+enabled if any configuration since the last acknowledged apply or ADC reset
+enabled it, until the next acknowledged apply or ADC reset. The token check alone does not protect a
 host write from being overwritten by the engine update of the same bin, so a
 write that does not find the channel idle is refused at once with
 ``mem_refused``.

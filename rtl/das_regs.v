@@ -354,18 +354,18 @@ module das_regs (
     // The ADC domain takes the shadow when it acknowledges an apply and
     // when its reset ends, at most four core cycles after adc_soft_rst
     // falls. A CORE_RESET that clears a pending apply leaves it unknown
-    // whether the apply was taken, so the old and the new enables are
-    // both counted until the next acknowledge or ADC reset. The memory
-    // window's idle test reads these enables, never the shadow alone.
+    // whether the apply was taken, so the enables of that apply are added
+    // to those already counted. Every configuration since the last
+    // acknowledged apply or ADC reset then counts, until the next
+    // acknowledge or ADC reset. The memory window's idle test reads these
+    // enables, never the shadow alone.
     reg [1:0] applied_chan_en;
-    reg       applied_unsure;
     reg       apply_pending_q;
     reg [2:0] adc_reload_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             applied_chan_en  <= 2'd0;
-            applied_unsure   <= 1'b0;
             apply_pending_q  <= 1'b0;
             adc_reload_count <= 3'd0;
         end
@@ -379,21 +379,19 @@ module das_regs (
             end
             if (adc_soft_rst || adc_reload_count != 3'd0) begin
                 applied_chan_en <= shadow_chan_en;
-                applied_unsure  <= 1'b0;
             end
             else if (core_soft_rst) begin
                 if (apply_pending_q) begin
-                    applied_unsure <= 1'b1;
+                    applied_chan_en <= applied_chan_en | shadow_chan_en;
                 end
             end
             else if (apply_pending_q && !apply_pending) begin
                 applied_chan_en <= shadow_chan_en;
-                applied_unsure  <= 1'b0;
             end
         end
     end
 
-    assign adc_chan_en = applied_chan_en | ({2{applied_unsure}} & shadow_chan_en);
+    assign adc_chan_en = applied_chan_en;
 
     // ------------------------------------------------------------------
     // Loop settings

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// das_defect_tb.sv : directed tests of three revision C faults
+// das_defect_tb.sv : directed tests of revision C faults
 // ------------------------------------------------------------------
 `timescale 1ns/1ps
 
@@ -116,8 +116,12 @@ module das_defect_tb;
     $finish;
   endtask
 
+  // The limit is read again when it runs out, so a long test may raise it
+  realtime run_limit = RUN_LIMIT;
+
   initial begin : watchdog
-    #(RUN_LIMIT);
+    while ($realtime < run_limit)
+      #(run_limit - $realtime);
     fail("run exceeded its simulated time limit");
     finish_test();
   end
@@ -715,6 +719,136 @@ module das_defect_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: MEM_WRITE after two CORE_RESETs cleared pending applies
+  // ------------------------------------------------------------------
+
+  // Channel 1 streams at P = 300 pairs (6 us) with channel 0 off. Apply A
+  // enables channel 0 and a core reset clears it, with SPI edge 24 swept
+  // from 30 ns before to 30 ns after edge E - 2 of the pulse start E that
+  // takes it, so channel 0 may stream with no acknowledge. Apply B turns
+  // channel 0 off and a second core reset clears it long before it can be
+  // taken. A state write to channel 0 must then be refused in every trial.
+  localparam int          SWEEP_PE    = 300;
+  localparam int          SWEEP_BINS  = 16;
+  localparam logic [10:0] SWEEP_BIN   = 11'd40;
+  localparam real         SWEEP_FIRST = -30.0;
+  localparam real         SWEEP_STEP  = 3.0;
+  localparam int          SWEEP_COUNT = 21;
+  localparam real         TRIAL_LIMIT = 100.0e3;
+
+  task automatic two_lost_applies_trial(input real shift, output bit streamed);
+    logic [15:0] status;
+    logic [63:0] known;
+    logic [63:0] pattern;
+    logic [63:0] earlier;
+    logic [63:0] later;
+    realtime     take_edge;
+    int          mark;
+    string       where;
+    string       state;
+
+    known   = 64'h0102_0304_0506_0708;
+    pattern = 64'h7ADE_9ABC_2468_1357;
+    where   = $sformatf("shift %0.1f ns", shift);
+    pin_reset();
+
+    // Known word while channel 0 has never been enabled. Bin 40 lies above
+    // the N bins of a pulse, so the engine never updates it and the word
+    // must hold to the end of the trial even with channel 0 streaming.
+    spi_write(MEM_ADDR, {5'b00000, SWEEP_BIN});
+    for (int index = 0; index < 4; index++)
+      spi_write(MEM_DATA0 + index, known[16*index +: 16]);
+    spi_write(COMMAND, MEM_WRITE);
+    poll_status(MEM_BUSY, 1'b0, 10, status);
+    if (status[MEM_REFUSED] !== 1'b0)
+      fail($sformatf("%s: MEM_WRITE refused on channel 0 before any enable (STATUS %04h)", where, status));
+
+    // Channel 1 alone, P = 300, N = 16
+    spi_write(CHAN_EN, 16'h0002);
+    spi_write(PERIOD, 16'(SWEEP_PE));
+    spi_write(BIN_COUNT, 16'(SWEEP_BINS));
+    spi_write(COMMAND, APPLY);
+    poll_status(APPLY_PENDING, 1'b0, 20, status);
+    mem_read_word(earlier);
+    if (earlier !== known)
+      fail($sformatf("%s: state word of channel 0 bin %0d reads %h, expected the word written %h",
+                     where, SWEEP_BIN, earlier, known));
+
+    // Apply A early in a period
+    @(pulse_start);
+    take_edge = pulse_edge + 2.0 * SWEEP_PE * ADC_PERIOD;
+    spi_write(CHAN_EN, 16'h0003);
+    spi_write(COMMAND, APPLY);
+
+    // First core reset, edge 24 near E - 2
+    #(take_edge - 2.0 * ADC_PERIOD + shift - 24.0 * SPI_PERIOD - $realtime);
+    if (trace)
+      $display("defect-bench: %s: %s, CORE_RESET edge 24 at %0.1f ns, E at %0.1f ns", test_name, where,
+               $realtime + 24.0 * SPI_PERIOD, take_edge);
+    mark = headers[0];
+    spi_write(COMMAND, CORE_RESET);
+    spi_read(STATUS, status);
+    if (status[APPLY_PENDING] !== 1'b0)
+      fail($sformatf("%s: STATUS %04h after the first core reset, expected APPLY_PENDING 0", where, status));
+
+    // The pattern is loaded in the idle period from E, so that the write
+    // fits in the period of apply B
+    for (int index = 0; index < 4; index++)
+      spi_write(MEM_DATA0 + index, pattern[16*index +: 16]);
+
+    // Apply B early in the next period, cleared 1.5 us later
+    @(pulse_start);
+    spi_write(CHAN_EN, 16'h0002);
+    spi_write(COMMAND, APPLY);
+    #(400.0);
+    spi_write(COMMAND, CORE_RESET);
+    streamed = headers[0] != mark;
+    state    = streamed ? "streaming" : "off";
+
+    // Write well before the next pulse start of channel 0
+    spi_write(COMMAND, MEM_WRITE);
+    poll_status(MEM_BUSY, 1'b0, 10, status);
+    if (status[APPLY_PENDING] !== 1'b0)
+      fail($sformatf("%s: STATUS %04h after the second core reset, expected APPLY_PENDING 0", where, status));
+    if (status[MEM_REFUSED] !== 1'b1)
+      fail($sformatf("%s: MEM_WRITE accepted after two core resets cleared applies, channel 0 %s (STATUS %04h)",
+                     where, state, status));
+    spi_write(STATUS, 16'(1 << MEM_REFUSED));
+    mem_read_word(later);
+    if (later === pattern)
+      fail($sformatf("%s: state word of channel 0 bin %0d holds the refused write %h", where, SWEEP_BIN, later));
+    else if (later !== earlier)
+      fail($sformatf("%s: state word of channel 0 bin %0d changed from %h to %h", where, SWEEP_BIN, earlier, later));
+
+    $display("defect-bench: %s: %s, channel 0 %s after the first core reset", test_name, where, state);
+  endtask
+
+  task automatic test_write_after_two_lost_applies();
+    bit    streamed;
+    int    streaming;
+    string streaming_list;
+
+    run_limit = $realtime + SWEEP_COUNT * TRIAL_LIMIT;
+
+    // Sweep of the first reset
+    streaming      = 0;
+    streaming_list = "";
+    for (int trial = 0; trial < SWEEP_COUNT; trial++) begin
+      two_lost_applies_trial(SWEEP_FIRST + trial * SWEEP_STEP, streamed);
+      if (streamed) begin
+        streaming++;
+        streaming_list = {streaming_list, $sformatf(" %0.1f", SWEEP_FIRST + trial * SWEEP_STEP)};
+      end
+    end
+    if (streaming != 0)
+      streaming_list = {", at shifts", streaming_list, " ns"};
+    $display("defect-bench: %s: channel 0 streams in %0d of %0d trials%s", test_name, streaming, SWEEP_COUNT,
+             streaming_list);
+    if (streaming == 0)
+      fail("channel 0 streams in no trial, so no first core reset met the apply taken at E");
+  endtask
+
+  // ------------------------------------------------------------------
   // Host program
   // ------------------------------------------------------------------
 
@@ -736,6 +870,8 @@ module das_defect_tb;
       test_frame_across_reset();
     else if (test_name == "write_after_lost_apply")
       test_write_after_lost_apply();
+    else if (test_name == "write_after_two_lost_applies")
+      test_write_after_two_lost_applies();
     else
       fail("unknown test");
     finish_test();

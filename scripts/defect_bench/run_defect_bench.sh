@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# run_defect_bench.sh : directed tests of three revision C faults
+# run_defect_bench.sh : directed tests of revision C faults
 # ------------------------------------------------------------------
 # Usage: run_defect_bench.sh [source_root] [work_dir] [test ...]
 set -uo pipefail
@@ -11,7 +11,7 @@ source_root=$(cd "${1:-$repo_root}" && pwd) || { echo "defect-bench: FAIL, no so
 work_dir=${2:-$repo_root/build/verification/defect_bench}
 shift $(( $# < 2 ? $# : 2 ))
 tests=("$@")
-[ ${#tests[@]} -gt 0 ] || tests=(adc_reset_first_pulse frame_across_reset write_after_lost_apply)
+[ ${#tests[@]} -gt 0 ] || tests=(adc_reset_first_pulse frame_across_reset write_after_lost_apply write_after_two_lost_applies)
 time_limit=${DEFECT_BENCH_TIMEOUT:-150}
 
 fail() {

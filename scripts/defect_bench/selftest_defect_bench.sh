@@ -11,9 +11,10 @@ work_dir=${1:-$repo_root/build/verification/defect_bench_selftest}
 
 # Fault, the test that must catch it and the error it must report
 cases=(
-    "adc_reset_no_hold        adc_reset_first_pulse   pulse 0 missing"
-    "spi_frame_unqualified    frame_across_reset      NCO0_HI reads ffff after a frame begun in reset"
-    "mem_write_shadow_enables write_after_lost_apply  MEM_WRITE accepted on channel 0"
+    "adc_reset_no_hold          adc_reset_first_pulse         pulse 0 missing"
+    "spi_frame_unqualified      frame_across_reset            NCO0_HI reads ffff after a frame begun in reset"
+    "mem_write_shadow_enables   write_after_lost_apply        MEM_WRITE accepted on channel 0"
+    "mem_write_two_lost_applies write_after_two_lost_applies  MEM_WRITE accepted after two core resets cleared applies, channel 0 streaming"
 )
 
 rm -rf "$work_dir"
@@ -32,15 +33,18 @@ for entry in "${cases[@]}"; do
         continue
     fi
 
-    # The run must fail on the test's own check, not on a tool
+    # The run must fail on the test's own check, not on a tool. The
+    # reason is looked for in the test's whole log, since the run prints
+    # its first errors alone.
     "$script_dir/run_defect_bench.sh" "$copy/source" "$copy/run" "$test" > "$copy/run.log" 2>&1
     status=$?
+    test_log=$copy/run/$test.log
     if [ $status -eq 0 ]; then
         echo "defect-bench-selftest: $fault FAIL, $test passed on the faulty copy"
         failed=1
     elif [ $status -eq 1 ] && grep -q "^defect-bench: $test FAIL, [0-9]* errors" "$copy/run.log" \
-            && grep -q "^defect-bench: $test: ERROR.*$reason" "$copy/run.log"; then
-        grep -m 1 "^defect-bench: $test: ERROR.*$reason" "$copy/run.log"
+            && grep -q "^defect-bench: $test: ERROR.*$reason" "$test_log"; then
+        grep -m 1 "^defect-bench: $test: ERROR.*$reason" "$test_log"
         echo "defect-bench-selftest: $fault PASS, $test caught it"
     else
         tail -n 10 "$copy/run.log"
