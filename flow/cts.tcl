@@ -190,6 +190,112 @@ proc split_clock_bands {net_names bands cell min_sinks} {
     return $new_nets
 }
 
+# ------------------------------------------------------------------
+# Far groups
+# ------------------------------------------------------------------
+
+# The tree builder roots a gated net's tree at the centre of its
+# registers. The per-pulse settings gate of each channel drives loop
+# settings beside the engine and header fields about 1.5 mm away beside
+# the formatter, so the root fell between them and both clusters came
+# 0.7 ns after the bulk of the registers, behind a 0.8 mm wire from the
+# gate. The sinks of each gated net are clustered by single linkage
+# over far_link_span, and every cluster whose centre lies more than
+# far_span from the gate gets a buffer at its centre, fed by a buffer
+# beside the gate. No other gated net has a cluster beyond 600 um.
+set far_link_span  200.0
+set far_span       800.0
+set far_min_sinks  4
+
+proc sink_clusters {points link} {
+    set count [llength $points]
+    for {set index 0} {$index < $count} {incr index} {
+        set parent($index) $index
+    }
+    for {set first 0} {$first < $count} {incr first} {
+        lassign [lindex $points $first] name x1 y1
+        for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+            lassign [lindex $points $second] name x2 y2
+            if {abs($x1 - $x2) + abs($y1 - $y2) > $link} {
+                continue
+            }
+            set root1 $first
+            while {$parent($root1) != $root1} {
+                set root1 $parent($root1)
+            }
+            set root2 $second
+            while {$parent($root2) != $root2} {
+                set root2 $parent($root2)
+            }
+            set parent($root1) $root2
+        }
+    }
+    set clusters [dict create]
+    for {set index 0} {$index < $count} {incr index} {
+        set root $index
+        while {$parent($root) != $root} {
+            set root $parent($root)
+        }
+        dict lappend clusters $root [lindex $points $index]
+    }
+    return [dict values $clusters]
+}
+
+proc split_far_groups {net_names cell link span min_sinks} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set new_nets {}
+    foreach name $net_names {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_*gcp_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set box [[$driver getInst] getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set ibox [[$iterm getInst] getBBox]
+            lappend points [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                [expr {([$ibox xMin] + [$ibox xMax]) / 2.0 / $dbu}] [expr {([$ibox yMin] + [$ibox yMax]) / 2.0 / $dbu}]]
+        }
+        foreach cluster [sink_clusters $points $link] {
+            set x 0.0
+            set y 0.0
+            foreach point $cluster {
+                set x [expr {$x + [lindex $point 1]}]
+                set y [expr {$y + [lindex $point 2]}]
+            }
+            set x [expr {$x / [llength $cluster]}]
+            set y [expr {$y / [llength $cluster]}]
+            if {[llength $cluster] < $min_sinks || abs($x - $dx) + abs($y - $dy) <= $span} {
+                continue
+            }
+            set buffer [insert_buffer -load_pins [lmap point $cluster {lindex $point 0}] -buffer_cell $cell \
+                -location [list $x $y] -buffer_name clk_band_far -net_name clk_band_far_net]
+            set far_inst [$block findInst [get_full_name $buffer]]
+            set far_net  [[$far_inst findITerm X] getNet]
+            $far_net setSigType CLOCK
+            lappend new_nets [$far_net getName]
+            set feed [insert_buffer -load_pins [list "[$far_inst getName]/A"] -buffer_cell $cell \
+                -location [list $dx $dy] -buffer_name clk_band_far_feed -net_name clk_band_far_feed_net]
+            set feed_inst [$block findInst [get_full_name $feed]]
+            [[$feed_inst findITerm X] getNet] setSigType CLOCK
+            dict lappend ::far_feeds [[$driver getInst] getName] [$feed_inst getName]
+            puts [format "far group: %s, %d registers at (%.1f, %.1f), %.0f um from the gate" \
+                $name [llength $cluster] $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+        }
+    }
+    return $new_nets
+}
+
+set far_feeds [dict create]
+set leaf_nets [concat $leaf_nets [split_far_groups $leaf_nets $band_cell $far_link_span $far_span $far_min_sinks]]
+
 set bands [sram_bands $sram_master]
 set leaf_nets [concat $leaf_nets [split_clock_bands $leaf_nets $bands $band_cell $band_min_sinks]]
 
@@ -223,6 +329,37 @@ clock_tree_synthesis \
 foreach inst $held_cells {
     $inst setPlacementStatus PLACED
 }
+
+# The tree builder takes a far group's feed as one more sink of the
+# gate's net and puts two levels of its tree in front of it. The feed
+# is moved back onto the gate's output, and buffers left driving
+# nothing are removed.
+set far_unused 0
+dict for {gate feeds} $far_feeds {
+    set gate_net [[[$block findInst $gate] findITerm GCLK] getNet]
+    foreach feed $feeds {
+        set feed_input [[$block findInst $feed] findITerm A]
+        set old_net [$feed_input getNet]
+        if {$old_net eq $gate_net} {
+            continue
+        }
+        $feed_input disconnect
+        $feed_input connect $gate_net
+        while {$old_net ne "NULL" && [$old_net getITermCount] == 1} {
+            set driver [$old_net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set driver_inst [$driver getInst]
+            set next_net [[$driver_inst findITerm A] getNet]
+            odb::dbInst_destroy $driver_inst
+            odb::dbNet_destroy $old_net
+            incr far_unused
+            set old_net $next_net
+        }
+    }
+}
+puts "far group: feeds on their gates, $far_unused tree buffers removed"
 
 # ------------------------------------------------------------------
 # Leaf drivers
@@ -510,7 +647,7 @@ set_wire_rc -clock -layer Metal5
 # and the worst SRAM read slack at global route was 0.598 ns.
 set balance_cell   sg13g2_buf_4
 set balance_step   0.12
-set balance_rounds 16
+set balance_rounds 24
 set sram_lead      0.20
 
 proc clock_sinks {net} {
@@ -561,7 +698,10 @@ foreach net $tap_nets {
             lappend registers $pin
         }
     }
-    lappend subtrees [list [get_pins "[[[$net getFirstOutput] getInst] getName]/A"] $registers]
+    # A tap that drives SRAMs alone has no register to balance
+    if {[llength $registers] > 0} {
+        lappend subtrees [list [get_pins "[[[$net getFirstOutput] getInst] getName]/A"] $registers]
+    }
 }
 foreach net $gate_tap_nets {
     foreach iterm [$net getITerms] {
@@ -569,14 +709,45 @@ foreach net $gate_tap_nets {
         if {[$iterm isOutputSignal] || ![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
             continue
         }
-        set registers [clock_sinks [[$inst findITerm GCLK] getNet]]
-        if {[llength $registers] > 0} {
+        set gate_net  [[$inst findITerm GCLK] getNet]
+        set registers [clock_sinks $gate_net]
+        if {[dict exists $far_feeds [$inst getName]]} {
+            # The near registers and each far group are balanced apart
+            set feeds [dict get $far_feeds [$inst getName]]
+            set far_pins [dict create]
+            foreach feed $feeds {
+                set feed_inst [$block findInst $feed]
+                set far_registers [clock_sinks [[$feed_inst findITerm X] getNet]]
+                foreach pin $far_registers {
+                    dict set far_pins [get_full_name $pin] 1
+                }
+                lappend subtrees [list [get_pins "$feed/A"] $far_registers]
+            }
+            set near_inputs {}
+            foreach load [$gate_net getITerms] {
+                if {![$load isOutputSignal] && [[$load getInst] getName] ni $feeds} {
+                    lappend near_inputs [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                }
+            }
+            set near_registers {}
+            foreach pin $registers {
+                if {![dict exists $far_pins [get_full_name $pin]]} {
+                    lappend near_registers $pin
+                }
+            }
+            lappend subtrees [list $near_inputs $near_registers]
+        } elseif {[llength $registers] > 0} {
             lappend subtrees [list [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] $registers]
         }
     }
 }
 puts "subtree balance: [llength $subtrees] subtrees, [llength $sram_clocks] SRAMs"
 
+# The balance estimates clock wires with the platform's clock RC, as the
+# insertion check does. On Metal5 the registers spread 0.18 ns and the
+# check then read 0.38 ns on the same tree, because the leaf nets and
+# the long nets behind gates are slower than Metal5.
+load_corner_rc $platform_dir/setRC.tcl
 set padding 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
@@ -593,13 +764,6 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
             incr inserted
         }
     }
-    foreach pin $sram_clocks {
-        if {$target - [latest_arrival [list $pin]] > $sram_lead + $balance_step / 2} {
-            insert_buffer -load_pins $pin -buffer_cell $balance_cell \
-                -buffer_name clk_core_balance -net_name clk_core_balance_net
-            incr inserted
-        }
-    }
     puts [format "subtree balance: round %d, latest %.3f ns, earliest subtree %.3f ns, %d buffers" \
         $round $target [tcl::mathfunc::min {*}$latest] $inserted]
     incr padding $inserted
@@ -607,7 +771,28 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         break
     }
 }
+
+# The SRAMs follow once the registers are done, because an SRAM behind a
+# tap that is still being padded took the tap's buffers and its own in
+# the same rounds, and ended 0.4 ns after the latest register
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set inserted 0
+    foreach pin $sram_clocks {
+        if {$target - [latest_arrival [list $pin]] > $sram_lead + $balance_step / 2} {
+            insert_buffer -load_pins $pin -buffer_cell $balance_cell \
+                -buffer_name clk_core_balance -net_name clk_core_balance_net
+            incr inserted
+        }
+    }
+    puts [format "subtree balance: SRAM round %d, %d buffers" $round $inserted]
+    incr padding $inserted
+    if {$inserted == 0} {
+        break
+    }
+}
 puts "subtree balance: $padding buffers in all"
+set_wire_rc -clock -layer Metal5
 
 # ------------------------------------------------------------------
 # Port register balance
