@@ -552,8 +552,8 @@ only behind another falling-edge flop, and a lockup latch adds none, so the
 expected count of each chain follows from the chain listing of the release's
 build. A part is revision B when every chain gives revision B's count, and
 revision C when every chain gives revision C's. A part that matches neither
-fails. Revision C's chain lengths below come from the two builds of R45,
-which stitched 9,496 registers into 8 chains of 593 and 8 of 594. Its flush
+fails. Revision C's chain lengths below come from the two builds of R46,
+which stitched 9,495 registers into 9 chains of 593 and 7 of 594. Its flush
 counts come from its release run, and the table is completed when that run
 is made.
 
@@ -561,7 +561,7 @@ is made.
 Figure                  Revision B (release 1.4)    Revision C (release 2.0)
 ======================  ==========================  ==========================
 Scan chains             16                          16
-Flops in each chain     589 or 590 (R39)            593 or 594 (R45)
+Flops in each chain     589 or 590 (R39)            593 or 594 (R46)
 Longest flush           590 shift cycles (R39)      from the release 2.0 run
 ======================  ==========================  ==========================
 
@@ -572,10 +572,10 @@ the 718 cycles that it reports for release 1.4 are not a chain length.
 11 Open items
 =============
 
-Revision C is not yet built or signed off, and its open items will come from
-its release run. The items below stayed open after run R39, release 1.4's
-clean ``make signoff`` of its base and revision B, and stay on the list
-until a run closes them.
+Revision C's latest layout, R46, has not been through a release run. The
+items below stayed open after run R39, release 1.4's clean ``make signoff``
+of its base and revision B, and after R46's ``make signoff``, and stay on the
+list until a run closes them.
 
 .. list-table::
    :header-rows: 1

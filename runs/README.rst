@@ -60,4 +60,5 @@ R42    C1 to C3 with FIFO gates           global route  -         -         -   
 R43    C1 to C3, buf_4 leaf, scan order   ECO stage     0.06      0         0.120      0         -      1,090,866   49e27db
 R44    revision C candidate, two builds   ECO stage     0.00      0         -          0         -      1,084,218   d02d0fd
 R45    three faults mended, sign-off      sign-off      0.02      0         0.059      0         0      1,081,206   386aad1
+R46    idle test mended, far clocks       sign-off      0.15      0         0.111      0         0      1,068,555   ec0d293
 =====  =================================  ============  ========  ========  =========  ========  =====  ==========  ========

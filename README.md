@@ -11,7 +11,7 @@ PLL in one shared engine, and streams the 16-bit phase of each bin on two source
 [doc/interface.rst](doc/interface.rst), and its board and chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-Revision C (release 2.0) is in progress, and its latest layout is run R45 (commit `386aad1`). It is a full-mask revision that carries revision B's
+Revision C (release 2.0) is in progress, and its latest layout is run R46 (commit `ec0d293`). It is a full-mask revision that carries revision B's
 function in the RTL, so gate 0 is held low in the last pair of every period and ID reads
 0xDA53. Its power goal is a core share of the workload power at least 10% below the folded
 baseline, the first routed build of the folded design (Revision C Power Change Plan,
@@ -21,7 +21,7 @@ is the last release. It and every earlier release are described in the release n
 
 ![Routed das_chip](runs/das_chip_route.png)
 
-The picture is revision C's routed layout from run R45 (commit `386aad1`), whose two builds
+The picture is revision C's routed layout from run R46 (commit `ec0d293`), whose two builds
 were identical on every layer. Filler cells and signal wires are left out. It shows the 16 um
 TopMetal2 supply straps (red) across the core, the SRAM columns (state banks left, accumulator
 banks right) with the gap between them, the engine band between the two channels' macro rows,
@@ -31,11 +31,11 @@ south-east corner and formatter 1's output registers along the south macro row.
 ## 1 Targets and results
 
 The targets are listed below with release 1.4's figures from run R39, which built the base
-layout and revision B on it, and revision C's figures from R45, two identical builds of commit
-`b86e650` and a whole `make signoff` on the first (commit `386aad1`). Release 2.0 has not been
+layout and revision B on it, and revision C's figures from R46, two identical builds of commit
+`61772f8` and a whole `make signoff` on the first (commit `ec0d293`). Release 2.0 has not been
 declared. The records of every run are in [runs/](runs/README.rst).
 
-| Target | Limit | Revision C (R45) | Release 1.4 (R39) |
+| Target | Limit | Revision C (R46) | Release 1.4 (R39) |
 |---|---|---|---|
 | Bench (RTL) | pass | 17 of 17 | 16 of 16; 17 of 17 on revision B |
 | bin_updates_per_us (sustained run) | >= 100.0 | 100.0 | 100.0 |
@@ -44,122 +44,96 @@ declared. The records of every run are in [runs/](runs/README.rst).
 | Gate-level bench | pass | 24 of 24 | 22 of 22; 24 of 24 on revision B |
 | Equivalence, final netlist to synthesis and RTL | pass | 6 of 6, 7 of 7 | 6 of 6 |
 | Clock-domain crossings | listed and structured | 15 of 15 | 12 of 12 |
-| Guard mutant of the capture unit (formal proof) | equivalent or a bench case | not yet measured | equivalent in function mode, k-induction, k = 3 |
+| Guard mutant of the capture unit (formal proof) | equivalent or a bench case | equivalent in function mode, k-induction, k = 3 (`make formal-pair-last` in CI on commit `ec0d293`) | equivalent in function mode, k-induction, k = 3 |
 | Die area, square at 53% | 8,996,000 to 9,261,000 um2 | 9,127,166 um2 (3,021.12 um) | 9,127,166 um2 (3,021.12 um) |
-| Core utilization, routed | 53% +- 1 | fail, 54.01% (placed 52.2%) | 53.8% (placed 51.8%), spares counted |
-| Setup, all modes and corners | >= 0 | 0.021 ns (registers, ECO stage at slow); sign-off slack 57 of 57 | 0.205 ns (registers, ECO stage at slow); sign-off 57 of 57 |
-| Hold, all modes and corners | >= 0 | 0.028 ns at slow, 0.059 ns at fast | 0.086 ns |
+| Core utilization, routed | 53% +- 1 | 53.8% (placed 52.1%), spares counted | 53.8% (placed 51.8%), spares counted |
+| Setup, all modes and corners | >= 0 | 0.153 ns (registers, ECO stage at slow); sign-off slack 57 of 57 | 0.205 ns (registers, ECO stage at slow); sign-off 57 of 57 |
+| Hold, all modes and corners | >= 0 | 0.111 ns (sign-off); ECO stage 0.113 ns at slow, 0.111 ns at fast | 0.086 ns |
 | Clocks: port skew, clock-pin slew | pass | 33 of 33 | 33 of 33 |
-| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | fail, 3.761 ns / 1.026 ns | 2.486 ns / 0.493 ns |
+| Clock insertion / skew from the pad (own check) | 3.5 ns / 0.6 ns | 2.948 ns / 0.480 ns | 2.486 ns / 0.493 ns |
 | Slew, capacitance, fanout | pass | 28 of 28 | 28 of 28 |
 | Opens (routing, parasitics, LVS) | none | none | none |
 | Signal routing on Metal2 to Metal5, trunk on TopMetal1 | pass | own check pass; sign-off's top-layer item open (tool) | own check pass; sign-off's top-layer item open (tool) |
-| Core power, workload less pads, sustained run at slow | at least 10% below the folded baseline | 68.588 mW (105.909 mW in all), goal item passed; R41 81.711 mW | 118.88 mW in all, 81.56 mW in the core (Revision C Power Change Plan, section 1) |
-| Static IR drop at workload power | 1.6% | 0.504% (VDD, 5.44 mV) | 0.616% (VDD, 6.66 mV) |
-| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 20.2%, VSS 42.5% | pass, VDD margin 10.2%, VSS 19.8% |
-| Metal1 rails on their own metal at 1.25x (own check) | 0.42 mA/um | pass, VDD margin 47.3%, VSS 44.5% | pass, VDD margin 51.6%, VSS 45.3% |
+| Core power, workload less pads, sustained run at slow | at least 10% below the folded baseline | 67.128 mW (104.449 mW in all), goal item passed; R41 81.711 mW | 118.88 mW in all, 81.56 mW in the core (Revision C Power Change Plan, section 1) |
+| Static IR drop at workload power | 1.6% | 0.508% (VDD, 5.48 mV) | 0.616% (VDD, 6.66 mV) |
+| Supply EM at 1.25x peak (own check) | 0.42 x LEF DC | pass, VDD margin 34.5%, VSS 46.1% | pass, VDD margin 10.2%, VSS 19.8% |
+| Metal1 rails on their own metal at 1.25x (own check) | 0.42 mA/um | pass, VDD margin 51.5%, VSS 49.0% | pass, VDD margin 51.6%, VSS 45.3% |
 | DRC with density | pass | pass, 3 of 3 (full deck) | pass, 3 of 3 in both layouts (full deck; release mode 3 of 3) |
 | LVS | pass | 24 of 24 | 24 of 24 |
 | Scan shift, every chain (own check) | shift | pass, 16 chains of 593 or 594, 722 shift cycles | pass, 16 chains, 718 shift cycles |
-| Shift hold from scan-in pin to chain head (own check) | >= 0 at both corners | 2.521 ns at slow, 3.894 ns at fast, 16 of 16 heads timed | not checked (hold removed at the 10 heads on clk_core) |
+| Shift hold from scan-in pin to chain head (own check) | >= 0 at both corners | 2.948 ns at slow, 4.071 ns at fast, 16 of 16 heads timed | not checked (hold removed at the 10 heads on clk_core) |
 | Four-state reset simulation (own check) | no unknown output | pass, ID 0xDA53 | pass; ID 0xDA53 on revision B |
-| SRAM read capture register to its macro pins | 50 um (specification, section 10.2) | all 512 within 47.6 um | all 512 within 47.6 um |
-| Worst SRAM read slack at slow | >= 0 | not yet measured | 0.597 ns at global route; the flow reports it after detailed route and the ECO stage no more |
-| Spare cells for metal-only changes | in every band with logic | 1,071 in all 7 bands with logic; farthest register 146.5 um | 1,126 in 87 groups, all 7 bands with logic; farthest register 142.4 um |
-| Layout repeats: two builds of one commit | same checkpoints and layer digests | pass, R45's two builds equal at every checkpoint and on all 57 layers | pass, both levels, all 57 layers (R38's two builds and R39) |
+| SRAM read capture register to its macro pins | 50 um (specification, section 10.2) | all 512 within 48.4 um | all 512 within 47.6 um |
+| Worst SRAM read slack at slow | >= 0 | 0.610 ns at global route; not reported after detailed route | 0.597 ns at global route; the flow reports it after detailed route and the ECO stage no more |
+| Spare cells for metal-only changes | in every band with logic | 1,107 in all 7 bands with logic; farthest register 242.7 um (section 2) | 1,126 in 87 groups, all 7 bands with logic; farthest register 142.4 um |
+| Layout repeats: two builds of one commit | same checkpoints and layer digests | pass, R46's two builds equal at every checkpoint and on all 57 layers | pass, both levels, all 57 layers (R38's two builds and R39) |
 | Rebuilt masks against the committed layer digests | equal | 1 of 1 | 1 of 1 |
 
 ## 2 Status
 
-The items closed in release 1.4 are listed below.
+The status of revision C and of release 2.0 is listed below. The figures come from run R46
+(two builds of commit `61772f8`, `make signoff` at commit `ec0d293`) unless the row names
+another run.
 
-* Both layouts passed every sign-off item in R39 but the routing check's top-layer item (30
-  and 31 passed), and `--release` failed on that item alone.
-* Every own check passed inside R39 on both layouts, each with its self-test.
-* The layout repeats layer for layer (R38's two builds and R39).
-* The flow's final report times each corner in a session of its own (R40). With both corners
-  in one session the forwarded clocks' capture path took the other corner's pad delays and
-  read -0.441 ns setup and -1.822 ns hold on their ports. Timed alone, each port passes at
-  each corner with the figures of sign-off.
+| Item | Status | Figures |
+|---|---|---|
+| Function at RTL: bench, mutants, coverage, faults | closed | 17 of 17, mutants 90% / 85%, coverage 98.6% / 98.0%, faults 4 of 4 |
+| Directed defect bench, four tests, each failing on its restored fault | closed | 4 of 4 on `rtl/`, self-test 4 of 4 |
+| Sign-off of the R46 layout | open (tool row) | `SIGNOFF OPEN das_chip (not signed off): 30 passed; open: routing`, the top-layer `tool:` row alone; DRC 3 of 3, LVS 24 of 24, slack 57 of 57, goals 4 of 4 |
+| Routed utilization | closed | 53.8% against 53% +- 1 (placed 52.1%), cell area 1,068,555 um2 |
+| Clock insertion and skew from the pad (own check) | closed | 2.948 ns against 3.50 ns, skew 0.480 ns against 0.60 ns, on extracted wires |
+| Power goal, core share at least 10% below R41 | closed | core 67.128 mW (104.449 mW less 37.32 mW of pads) against at most 73.54 mW |
+| Every other own check, with its self-test | closed | scan shift, reset simulation, chain heads, route layers, supply EM, rail EM, IR report, power split, hand-off |
+| Simultaneous switching of the 40 outputs of 16 mA on 3 IOVDD and 3 IOVSS pads | open | not analysed (specification, section 11) |
+| `signoff run --release` and the declaration of release 2.0 | open | not run on R46 |
 
-The items closed in revision C's run R45 are listed below.
+Release 1.4 (run R39) is described in the release notes, section 2.
 
-* Three functional faults and the shift-mode hold check are mended (section 3). Each has a
-  directed test that fails on the RTL before the mend and passes on `rtl/`, and the chain
-  heads' hold is timed and met at both corners (2.521 ns at slow, 3.894 ns at fast).
-* R45's sign-off ends `SIGNOFF OPEN` on the routing check's top-layer item alone (30 groups
-  passed), with rebuilt, goals (power included) and faults passing.
+The sign-off's routing check counts the 72 signal pad nets that the kit's bond pad joins to its
+I/O cell on TopMetal2, which no routing of the project can avoid, so its top-layer item is a
+`tool:` row in `signoff/pending`. The project's route-layers check stands in for it and passes.
 
-The items that stay open are listed below.
+The known weaknesses of the verification are listed below.
 
-* The routing check's top-layer item is a `tool:` row in `signoff/pending`. It counts the 72
-  signal pad nets that the kit's bond pad joins to its I/O cell on TopMetal2, which no routing
-  of the project can avoid. The project's route-layers check stands in for it and passes.
-* Simultaneous switching of the 40 outputs of 16 mA on 3 IOVDD and 3 IOVSS pads has not been
-  analysed (specification, section 11).
 * The proof of the guard mutant holds `scan_en` low. With `scan_en` free the mutant differs at
   RTL, because scan enable opens the clock gates so that the settings reload between two pair
   edges, a mode in which the scan chains replace the function.
-* Revision C's power goal is met in R45's sign-off run: the core draws 68.588 mW (105.909
-  mW less 37.322 mW of pads) against at most 73.54 mW, 10% below the folded design's first
-  routed build, R41 (81.711 mW). The changes are the loop-state buffer (C1), the clock gates
-  on load-enable registers (C2), the buf_4 leaf drivers without dummy loads (C4), the scan
-  order by clock gate and the power recovery at global route. The CORDIC stage gates (C3) and
-  the formatter FIFO gates were built and taken out (Revision C Power Change Plan, section 2).
-  The goal is judged again in the release run.
-* Revision C's routed utilization is over the floorplan's 54.0%, so the routed floorplan
-  check fails and `make signoff` ends with status 2. It reads 54.01% in R45 (R44 54.07%),
-  about 570 um2 too much cell area, mostly the loop-state buffer's 26:1 read multiplexer and
-  the balance buffers of the new gated subtrees.
-* Revision C's clock tree fails the project's insertion and skew check: 3.761 ns against
-  3.50 ns and 1.026 ns against 0.60 ns in R45, where release 1.4 read 2.486 ns and 0.493 ns.
-  The latest sinks are channel 1's per-pulse loop settings (`u_engine.pulse_num1` and its
-  neighbours) behind the clock gate `u_engine.u_cg_pulse1`. The gate stands at the core's
-  centre beside the gate taps, while its registers lie about 1 mm away in the south-east. Its
-  output net also runs about 0.8 mm to a register tap buffer, so its sg13g2_slgcp_1 drives
-  0.17 pF at 1.10 ns of slew (0.89 ns of delay at slow), and a band feed then carries the
-  clock across (R45 record, section 6). No fix has been tried.
-* Release 2.0 has not been declared, and `signoff run --release` has not been run on R45.
-  R45's layer digests are committed, so a change to reach the utilization limit or the clock
-  limits will need new ones.
 * The directed defect tests cover one setting each: one bin offset and period for the ADC
   reset sweep (21 offsets in whole core cycles), two registers read back after the frame
-  across `rst_n`, and the state word of one bin for the refused write.
+  across `rst_n`, the state word of one bin for each refused write, and one period and one
+  reset pattern for the sweep of two cleared applies (21 positions of the first reset).
+* The CORDIC stage gates (C3) were taken out after the gate-level runs of their netlist
+  failed from random starts, and the cause was not found (Revision C Power Change Plan,
+  section 2.3).
+* The spare cover reached 38 of the 40 registers that lay farther than 140 um from a group at
+  placement. On the routed layout the floorplan check reads the farthest register 242.7 um
+  from a spare group, past the 150 um reach (specification, section 12.3). The check reports
+  this figure and does not judge it, and the register has not been identified.
 
-## 3 RTL freeze
+## 3 RTL
 
-The RTL was frozen at commit `a5254ca`, and `rtl/` and `design.json` stayed unchanged through
-release 1.4, since no routed run or test called for a change. The loop_ki_shift0 survivor of
-the mutant runs was traced to an equivalent mutant, not to an RTL fault (R18). The routed
-design of R39 holds 1,070,908 um2 of standard cells, spares included, and 1,801,229 um2 of
-SRAMs on a 5,336,793 um2 core.
+Revision C carries revision B's function: `das_capture` holds gate 0 low whenever the next value
+of `pair_last_q` is 1, and `das_regs` returns ID 0xDA53. Revision B's tests run on `rtl/`, with
+the gate monitor (`tb/das_gate_monitor.sv`) in the locked testbench, twelve bench runs with the
+cases `chip_id` and `gate_width_*`, and revision B's two fault patches in `tests/faults/` named
+by the sign-off configuration. The power changes of the Revision C Power Change Plan are in
+`rtl/`: the loop-state buffer (C1), the clock gates on load-enable registers (C2) and the buf_4
+clock leaves without dummy loads (C4, in the flow).
 
-The RTL has changed after the freeze for revision C, because the next mask set must carry
-revision B's field fix. `das_capture` holds gate 0 low whenever the next value of
-`pair_last_q` is 1, and `das_regs` returns ID 0xDA53. Revision B's tests run on `rtl/`, with
-the gate monitor (`tb/das_gate_monitor.sv`) in the locked testbench, twelve bench runs with
-the cases `chip_id` and `gate_width_*`, and revision B's two fault patches in `tests/faults/`
-named by the sign-off configuration. The power changes of the Revision C Power Change Plan
-changed `rtl/` again.
+The directed defect bench (`tb/das_defect_tb.sv`) times four behaviours that the bench does
+not reach, each stated in the specification or the interface specification. Each has a patch
+in `tests/defects/` that restores an earlier form of the RTL, and `make
+defect-bench-selftest` requires each test to fail on its patch for its own reason. The tests
+are listed below.
 
-Three functional faults of revision C were mended in `rtl/` after R44, and the shift-mode
-constraints were corrected, before the layout of R45:
+| Test | Behaviour | Document |
+|---|---|---|
+| adc_reset_first_pulse | pulse 0 after an ADC_RESET is sent whole, at 21 reset offsets | specification, section 4.3; interface, section 5.3 |
+| frame_across_reset | an SPI frame in progress when `rst_n` rises is ignored | interface, sections 2.3 and 8 |
+| write_after_lost_apply | MEM_WRITE refused while the channel streams after a CORE_RESET cleared the apply | interface, section 9 |
+| write_after_two_lost_applies | MEM_WRITE refused after two CORE_RESETs cleared applies, at 21 positions of the first | interface, section 9 |
 
-* An ADC_RESET while bin 0 of a pulse was in the engine lost pulse 0 after the reset. The
-  formatters' truncation now holds for 40 core cycles after the ADC reset request ends.
-* An SPI frame in progress when `rst_n` rose was counted from a later edge and could write a
-  register that the host never addressed. A frame is now served only if `spi_cs_n` was high
-  when `rst_n` rose or since (interface specification, section 2.3).
-* A MEM_WRITE was accepted on a channel that still streamed after a CORE_RESET cleared the
-  apply that was to disable it. The idle test now reads the enables that the ADC domain holds
-  (specification, section 2.4).
-* In shift mode the hold from the scan-in pins to chain heads on `clk_core` was removed by the
-  crossing exceptions. The scan-in pins now also carry an input delay against `clk_core`.
-
-Each fault has a directed test in `tb/das_defect_tb.sv` that fails on the RTL before the mend
-(`make defect-bench-selftest` restores each fault from `tests/defects/`), and the chain heads
-have the check `make check-shift-heads`. No ECO or metal change was made for them: R45 is a
-new layout from synthesis.
+The loop_ki_shift0 survivor of the mutant runs is an equivalent mutant (R18).
 
 ## 4 Use
 
@@ -192,7 +166,8 @@ an empty folder and goes from one commit, start to end, in a clone of its own, s
 checkout never moves under a running make. An earlier release is built from its own commit as
 section 8 of the release notes describes.
 
-The layout repeats exactly at `NUM_THREADS=8`, the only count tried (R38, and R39 again).
+The layout repeats exactly at `NUM_THREADS=8`, the only count tried (R38 and R39, and for
+revision C R44, R45 and R46).
 `make layer-digest` writes the geometry digest of each GDS layer beside the build, and
 `make signoff` makes it before the sign-off run, whose rebuilt item compares it with
 `signoff/das_chip.layers.txt`. A change to the layout is therefore a new base, with new
