@@ -198,6 +198,26 @@ The floorplan check reads the farthest register 242.7 um from a spare
 group (R45 146.5 um), past the 150 um reach of specification section
 12.3; the placement's cover reached 38 of the 40 registers that lay
 farther than 140 um from a group. The check reports the figure without
-judging it, and the register was not identified in this run.
+judging it. A session of its own with the check's distance procedures on
+the final database names the registers past the reach::
 
-The run did not include ``signoff run --release``.
+   242.7 u_core.u_engine.channel_at[30]  (1572, 943)
+   239.2 u_core.u_engine.sample_at[30]   (1672, 935)
+   151.0 u_core.u_fmt1.fifo_entry[6][5]  (2130, 738)
+   150.7 u_core.u_fmt1.fifo_entry[7][5]  (2124, 727)
+   150.1 u_core.u_fmt1.fifo_entry[5][6]  (2127, 701)
+
+7 Release mode
+==============
+
+After ``make signoff`` had written ``runs/signoff.csv``, ``signoff run
+signoff/das_chip.toml --release -j 6`` ran over the same build, in the same
+clone, with an output folder of its own. Nothing may be open under
+``--release``, so the pending top-layer tool row counts as failed. Every
+other group passed, the record item 18 of 18::
+
+   SIGNOFF FAIL das_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+
+R46 is not a release run: its layout was built by ``make gds layer-digest``
+at 61772f8 and signed off after the move to ec0d293, not by one ``make
+signoff`` from an empty folder at one commit.

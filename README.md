@@ -85,7 +85,8 @@ another run.
 | Power goal, core share at least 10% below R41 | closed | core 67.128 mW (104.449 mW less 37.32 mW of pads) against at most 73.54 mW |
 | Every other own check, with its self-test | closed | scan shift, reset simulation, chain heads, route layers, supply EM, rail EM, IR report, power split, hand-off |
 | Simultaneous switching of the 40 outputs of 16 mA on 3 IOVDD and 3 IOVSS pads | open | not analysed (specification, section 11) |
-| `signoff run --release` and the declaration of release 2.0 | open | not run on R46 |
+| `signoff run --release` over R46's build | run | `SIGNOFF FAIL das_chip (not signed off): 31 passed; failed: routing`, the pending tool row counted as failed; record 18 of 18 |
+| Release 2.0: one `make signoff` from an empty folder at the release commit, release notes, declaration | open | not made |
 
 Release 1.4 (run R39) is described in the release notes, section 2.
 
@@ -107,8 +108,10 @@ The known weaknesses of the verification are listed below.
   section 2.3).
 * The spare cover reached 38 of the 40 registers that lay farther than 140 um from a group at
   placement. On the routed layout the floorplan check reads the farthest register 242.7 um
-  from a spare group, past the 150 um reach (specification, section 12.3). The check reports
-  this figure and does not judge it, and the register has not been identified.
+  from a spare group, past the 150 um reach (specification, section 12.3). The registers are
+  `u_core.u_engine.channel_at[30]` (242.7 um) and `sample_at[30]` (239.2 um), near (1572, 943)
+  and (1672, 935) um, and three FIFO registers of formatter 1 lie 150.1 to 151.0 um away. The
+  check reports the farthest figure and does not judge it.
 
 ## 3 RTL
 
