@@ -31,6 +31,7 @@ module das_defect_tb;
   localparam logic [6:0] GATE_WIDTH  = 7'h0C;
   localparam logic [6:0] NCO0_HI     = 7'h0F;
   localparam logic [6:0] NCO1_HI     = 7'h11;
+  localparam logic [6:0] ACC_PULSES  = 7'h1B;
   localparam logic [6:0] MEM_ADDR    = 7'h20;
   localparam logic [6:0] MEM_DATA0   = 7'h21;
 
@@ -38,11 +39,17 @@ module das_defect_tb;
   localparam logic [15:0] APPLY      = 16'h0001;
   localparam logic [15:0] CORE_RESET = 16'h0002;
   localparam logic [15:0] ADC_RESET  = 16'h0004;
+  localparam logic [15:0] ACC_ARM0   = 16'h0008;
+  localparam logic [15:0] ACC_ARM1   = 16'h0010;
   localparam logic [15:0] MEM_READ   = 16'h0020;
   localparam logic [15:0] MEM_WRITE  = 16'h0040;
 
   // STATUS bits
   localparam int APPLY_PENDING = 0;
+  localparam int ACC_DONE0     = 1;
+  localparam int ACC_DONE1     = 2;
+  localparam int ACC_ARMED0    = 3;
+  localparam int ACC_ARMED1    = 4;
   localparam int MEM_BUSY      = 5;
   localparam int MEM_REFUSED   = 6;
 
@@ -849,6 +856,205 @@ module das_defect_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: accumulation armed again on both channels
+  // ------------------------------------------------------------------
+
+  // Both channels stream 16 bins at P = 300 pairs (6 us) with
+  // ACC_PULSES = 3. Every arm lands in the middle of a period, away from
+  // the pulse starts at which an arm may count either way. The first run
+  // sums the tone. The second run is armed after the first is done. The
+  // third starts after a core reset and is armed once more after two of
+  // its pulses. The second and third runs end on pulses of zero ADC input,
+  // whose derotated samples are exactly 0, so each must end with all sums
+  // 0 and with ACC_DONE at the fourth pulse start after its last arm.
+  localparam int  ACC_PE       = 300;
+  localparam int  ACC_BINS     = 16;
+  localparam int  ACC_TONE     = 38;
+  localparam int  ACC_COUNT    = 3;
+  localparam int  ACC_EARLY    = 2;
+  localparam int  ACC_BIN_STEP = 7;
+  localparam real ARM_OFFSET   = 2500.0;
+  localparam real STATUS_DELAY = 800.0;
+
+  logic [63:0] first_sums [0:1][0:ACC_BINS-1];
+  logic [63:0] sums       [0:1][0:ACC_BINS-1];
+
+  // The arm frame starts ARM_OFFSET after a pulse start, so that the arm
+  // and the STATUS read behind it end well before the next one
+  task automatic arm_both(input string label, output int mark);
+    logic [15:0] status;
+    if ($realtime > pulse_edge + ARM_OFFSET)
+      @(pulse_start);
+    #(pulse_edge + ARM_OFFSET - $realtime);
+    mark = gate_rises;
+    spi_write(COMMAND, ACC_ARM0 | ACC_ARM1);
+    spi_read(STATUS, status);
+    if (gate_rises != mark)
+      fail($sformatf("a pulse started during the %s arm, so its first counted pulse is unknown", label));
+    for (int channel = 0; channel < 2; channel++)
+      if (status[ACC_ARMED0 + channel] !== 1'b1 || status[ACC_DONE0 + channel] !== 1'b0)
+        fail($sformatf("channel %0d: STATUS %04h after the %s arm, expected ACC_ARMED%0d 1 and ACC_DONE%0d 0",
+                       channel, status, label, channel, channel));
+  endtask
+
+  // STATUS is read STATUS_DELAY after each of the pulse starts 1 to last
+  // that follow the arm, once the engine has issued bin 0 of both
+  // channels. ACC_DONE is due at pulse start due and not before.
+  task automatic check_done(input string label, input int mark, input int last, input int due);
+    logic [15:0] status;
+    logic        armed;
+    logic        done;
+    int          done_at [0:1];
+    bit          bad     [0:1];
+
+    for (int channel = 0; channel < 2; channel++) begin
+      done_at[channel] = 0;
+      bad[channel]     = 1'b0;
+    end
+
+    for (int start = 1; start <= last; start++) begin
+      while (gate_rises < mark + start)
+        @(pulse_start);
+      #(STATUS_DELAY);
+      spi_read(STATUS, status);
+      if (gate_rises != mark + start)
+        fail($sformatf("the STATUS read of pulse start %0d after the %s arm ran into the next pulse",
+                       start, label));
+
+      for (int channel = 0; channel < 2; channel++) begin
+        armed = status[ACC_ARMED0 + channel];
+        done  = status[ACC_DONE0 + channel];
+        if (done_at[channel] == 0 && done === 1'b1)
+          done_at[channel] = start;
+        if (bad[channel])
+          continue;
+        if (start < due && done !== 1'b0) begin
+          fail($sformatf("channel %0d: ACC_DONE set at pulse start %0d after the %s arm, expected at pulse start %0d",
+                         channel, start, label, due));
+          bad[channel] = 1'b1;
+        end
+        else if (start < due && armed !== 1'b1) begin
+          fail($sformatf("channel %0d: ACC_ARMED cleared at pulse start %0d after the %s arm, with ACC_DONE 0",
+                         channel, start, label));
+          bad[channel] = 1'b1;
+        end
+        else if (start == due && (done !== 1'b1 || armed !== 1'b0)) begin
+          fail($sformatf("channel %0d: STATUS %04h at pulse start %0d after the %s arm, expected %s",
+                         channel, status, start, label, "ACC_DONE 1 and ACC_ARMED 0"));
+          bad[channel] = 1'b1;
+        end
+      end
+    end
+
+    if (last >= due)
+      $display("defect-bench: %s: %s arm, ACC_DONE at pulse start %0d on channel 0 and %0d on channel 1",
+               test_name, label, done_at[0], done_at[1]);
+  endtask
+
+  task automatic read_sums(input string label);
+    logic [63:0] value;
+    string       line;
+    for (int channel = 0; channel < 2; channel++) begin
+      line = "";
+      for (int bin = 0; bin < ACC_BINS; bin += ACC_BIN_STEP) begin
+        spi_write(MEM_ADDR, {2'b00, 1'(channel), 1'b1, 1'b0, 11'(bin)});
+        mem_read_word(value);
+        sums[channel][bin] = value;
+        line = {line, $sformatf(", bin %0d %h", bin, value)};
+      end
+      $display("defect-bench: %s: %s, channel %0d {sumQ, sumI}%s", test_name, label, channel, line);
+    end
+  endtask
+
+  // Sums are held from ACC_DONE until the next arm
+  task automatic check_held(input string label);
+    logic [15:0] status;
+    spi_read(STATUS, status);
+    for (int channel = 0; channel < 2; channel++)
+      if (status[ACC_DONE0 + channel] !== 1'b1 || status[ACC_ARMED0 + channel] !== 1'b0)
+        fail($sformatf("channel %0d: STATUS %04h after the sums of the %s run were read, expected %s",
+                       channel, status, label, "ACC_DONE 1 and ACC_ARMED 0"));
+  endtask
+
+  task automatic check_silent_sums(input string label);
+    string where;
+    for (int channel = 0; channel < 2; channel++)
+      for (int bin = 0; bin < ACC_BINS; bin += ACC_BIN_STEP) begin
+        where = $sformatf("channel %0d: accumulator of bin %0d %s", channel, bin, label);
+        if ((^sums[channel][bin]) === 1'bx)
+          fail($sformatf("%s reads unknown, %h", where, sums[channel][bin]));
+        else if (sums[channel][bin] === first_sums[channel][bin])
+          fail($sformatf("%s holds the first run's sums %h", where, sums[channel][bin]));
+        else if (sums[channel][bin] !== 64'h0)
+          fail($sformatf("%s is %h, expected 0 from pulses of zero input", where, sums[channel][bin]));
+      end
+  endtask
+
+  task automatic test_accumulate_twice();
+    logic [15:0] status;
+    int          mark;
+
+    // Both channels, P = 300, N = 16, tone on
+    play_length = ACC_TONE;
+    spi_write(CHAN_EN, 16'h0003);
+    spi_write(PERIOD, 16'(ACC_PE));
+    spi_write(BIN_COUNT, 16'(ACC_BINS));
+    spi_write(NCO0_HI, 16'h4000);
+    spi_write(NCO1_HI, 16'h4000);
+    spi_write(ACC_PULSES, 16'(ACC_COUNT));
+    spi_write(COMMAND, APPLY);
+    poll_status(APPLY_PENDING, 1'b0, 20, status);
+    for (int bus = 0; bus < 2; bus++)
+      wait_pulses(bus, 1, 2.0 * ACC_PE * 2.0 * ADC_PERIOD);
+    if (errors != 0)
+      return;
+
+    // First run on the tone
+    arm_both("first", mark);
+    check_done("first", mark, ACC_COUNT + 1, ACC_COUNT + 1);
+    read_sums("first run");
+    check_held("first");
+    for (int channel = 0; channel < 2; channel++)
+      for (int bin = 0; bin < ACC_BINS; bin += ACC_BIN_STEP) begin
+        first_sums[channel][bin] = sums[channel][bin];
+        if ((^sums[channel][bin]) === 1'bx)
+          fail($sformatf("channel %0d: accumulator of bin %0d after the first run reads unknown, %h",
+                         channel, bin, sums[channel][bin]));
+        else if (sums[channel][bin] === 64'h0)
+          fail($sformatf("channel %0d: accumulator of bin %0d after the first run is 0, as after a silent run",
+                         channel, bin));
+      end
+
+    // Second run on zero input
+    play_length = 0;
+    arm_both("second", mark);
+    check_done("second", mark, ACC_COUNT + 1, ACC_COUNT + 1);
+    read_sums("second run");
+    check_held("second");
+    check_silent_sums("after the second run");
+
+    // The core reset leaves the accumulation control at count 0, so the
+    // third run does not depend on the count that the runs before left
+    spi_write(COMMAND, CORE_RESET);
+    spi_read(STATUS, status);
+    for (int channel = 0; channel < 2; channel++)
+      if (status[ACC_DONE0 + channel] !== 1'b0 || status[ACC_ARMED0 + channel] !== 1'b0)
+        fail($sformatf("channel %0d: STATUS %04h after CORE_RESET, expected ACC_DONE%0d 0 and ACC_ARMED%0d 0",
+                       channel, status, channel, channel));
+
+    // Third run, armed again while armed
+    play_length = ACC_TONE;
+    arm_both("third", mark);
+    check_done("third", mark, ACC_EARLY, ACC_COUNT + 1);
+    play_length = 0;
+    arm_both("repeated", mark);
+    check_done("repeated", mark, ACC_COUNT + 1, ACC_COUNT + 1);
+    read_sums("repeated arm");
+    check_held("third");
+    check_silent_sums("after the repeated arm");
+  endtask
+
+  // ------------------------------------------------------------------
   // Host program
   // ------------------------------------------------------------------
 
@@ -872,6 +1078,8 @@ module das_defect_tb;
       test_write_after_lost_apply();
     else if (test_name == "write_after_two_lost_applies")
       test_write_after_two_lost_applies();
+    else if (test_name == "accumulate_twice")
+      test_accumulate_twice();
     else
       fail("unknown test");
     finish_test();

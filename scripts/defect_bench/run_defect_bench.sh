@@ -11,7 +11,8 @@ source_root=$(cd "${1:-$repo_root}" && pwd) || { echo "defect-bench: FAIL, no so
 work_dir=${2:-$repo_root/build/verification/defect_bench}
 shift $(( $# < 2 ? $# : 2 ))
 tests=("$@")
-[ ${#tests[@]} -gt 0 ] || tests=(adc_reset_first_pulse frame_across_reset write_after_lost_apply write_after_two_lost_applies)
+[ ${#tests[@]} -gt 0 ] || tests=(adc_reset_first_pulse frame_across_reset write_after_lost_apply write_after_two_lost_applies
+    accumulate_twice)
 time_limit=${DEFECT_BENCH_TIMEOUT:-150}
 
 fail() {

@@ -15,6 +15,8 @@ cases=(
     "spi_frame_unqualified      frame_across_reset            NCO0_HI reads ffff after a frame begun in reset"
     "mem_write_shadow_enables   write_after_lost_apply        MEM_WRITE accepted on channel 0"
     "mem_write_two_lost_applies write_after_two_lost_applies  MEM_WRITE accepted after two core resets cleared applies, channel 0 streaming"
+    "acc_arm_count0             accumulate_twice              channel 0: ACC_DONE set at pulse start 1 after the second arm"
+    "acc_arm_count1             accumulate_twice              channel 1: ACC_DONE set at pulse start 1 after the second arm"
 )
 
 rm -rf "$work_dir"

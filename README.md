@@ -78,7 +78,7 @@ another run.
 | Item | Status | Figures |
 |---|---|---|
 | Function at RTL: bench, mutants, coverage, faults | closed | 17 of 17, mutants 90% / 85%, coverage 98.6% / 98.0%, faults 4 of 4 |
-| Directed defect bench, four tests, each failing on its restored fault | closed | 4 of 4 on `rtl/`, self-test 4 of 4 |
+| Directed defect bench, five tests, each failing on its own fault patches | closed | 5 of 5 on `rtl/`, self-test 6 of 6 |
 | Sign-off of the R46 layout | open (tool row) | `SIGNOFF OPEN das_chip (not signed off): 30 passed; open: routing`, the top-layer `tool:` row alone; DRC 3 of 3, LVS 24 of 24, slack 57 of 57, goals 4 of 4 |
 | Routed utilization | closed | 53.8% against 53% +- 1 (placed 52.1%), cell area 1,068,555 um2 |
 | Clock insertion and skew from the pad (own check) | closed | 2.948 ns against 3.50 ns, skew 0.480 ns against 0.60 ns, on extracted wires |
@@ -101,8 +101,10 @@ The known weaknesses of the verification are listed below.
   edges, a mode in which the scan chains replace the function.
 * The directed defect tests cover one setting each: one bin offset and period for the ADC
   reset sweep (21 offsets in whole core cycles), two registers read back after the frame
-  across `rst_n`, the state word of one bin for each refused write, and one period and one
-  reset pattern for the sweep of two cleared applies (21 positions of the first reset).
+  across `rst_n`, the state word of one bin for each refused write, one period and one
+  reset pattern for the sweep of two cleared applies (21 positions of the first reset), and
+  for repeated accumulation ACC_PULSES = 3, arms in mid-period only, and the sums of bins 0, 7
+  and 14 of each channel.
 * The CORDIC stage gates (C3) were taken out after the gate-level runs of their netlist
   failed from random starts, and the cause was not found (Revision C Power Change Plan,
   section 2.3).
@@ -123,11 +125,12 @@ by the sign-off configuration. The power changes of the Revision C Power Change 
 `rtl/`: the loop-state buffer (C1), the clock gates on load-enable registers (C2) and the buf_4
 clock leaves without dummy loads (C4, in the flow).
 
-The directed defect bench (`tb/das_defect_tb.sv`) times four behaviours that the bench does
-not reach, each stated in the specification or the interface specification. Each has a patch
-in `tests/defects/` that restores an earlier form of the RTL, and `make
-defect-bench-selftest` requires each test to fail on its patch for its own reason. The tests
-are listed below.
+The directed defect bench (`tb/das_defect_tb.sv`) times five behaviours that the bench does
+not reach, each stated in the specification or the interface specification. Each test has one
+or more patches in `tests/defects/` that put a fault into a copy of the RTL, an earlier form of
+the RTL or, for `accumulate_twice`, an arm that leaves the pulse count of channel 0 or channel 1
+as it was. `make defect-bench-selftest` requires each test to fail on each of its patches for
+its own reason. The tests are listed below.
 
 | Test | Behaviour | Document |
 |---|---|---|
@@ -135,6 +138,7 @@ are listed below.
 | frame_across_reset | an SPI frame in progress when `rst_n` rises is ignored | interface, sections 2.3 and 8 |
 | write_after_lost_apply | MEM_WRITE refused while the channel streams after a CORE_RESET cleared the apply | interface, section 9 |
 | write_after_two_lost_applies | MEM_WRITE refused after two CORE_RESETs cleared applies, at 21 positions of the first | interface, section 9 |
+| accumulate_twice | both channels accumulate again after ACC_DONE, after a CORE_RESET and when armed while armed, with ACC_DONE at the fourth pulse start for ACC_PULSES = 3 and sums of zero input reading 0 | interface, sections 7 and 10; specification, section 3.6 |
 
 The loop_ki_shift0 survivor of the mutant runs is an equivalent mutant (R18).
 
@@ -228,7 +232,7 @@ The folders of the repository are listed below.
 | model/ | bit-accurate Python reference model and case generator |
 | tests/cases/ | generated bench stimulus and expected words |
 | tests/faults/ | deliberate-bug patches that the checks must catch |
-| tests/defects/ | patches that restore each mended fault, for the defect bench's self-test |
+| tests/defects/ | patches that restore each mended fault or put in a named fault, for the defect bench's self-test |
 | tests/formal/ | proof of the guard mutant of the capture unit |
 | constraints/ | SDC by mode (func, capture, shift) and the flow's SDC |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the ECO stage included |
