@@ -78,7 +78,7 @@ another run.
 | Item | Status | Figures |
 |---|---|---|
 | Function at RTL: bench, mutants, coverage, faults | closed | 17 of 17, mutants 90% / 85%, coverage 98.6% / 98.0%, faults 4 of 4 |
-| Directed defect bench, five tests, each failing on its own fault patches | closed | 5 of 5 on `rtl/`, self-test 6 of 6 |
+| Directed defect bench, five tests, each failing on its own fault patches | closed | 5 of 5 on `rtl/`, self-test 6 of 6 (`make defect-bench defect-bench-selftest` at commit `4e05fac`) |
 | Sign-off of the R46 layout | open (tool row) | `SIGNOFF OPEN das_chip (not signed off): 30 passed; open: routing`, the top-layer `tool:` row alone; DRC 3 of 3, LVS 24 of 24, slack 57 of 57, goals 4 of 4 |
 | Routed utilization | closed | 53.8% against 53% +- 1 (placed 52.1%), cell area 1,068,555 um2 |
 | Clock insertion and skew from the pad (own check) | closed | 2.948 ns against 3.50 ns, skew 0.480 ns against 0.60 ns, on extracted wires |
